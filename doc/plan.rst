@@ -1,0 +1,239 @@
+Skatepark-CLS implementation plan
+=================================
+
+Skatepark-CLS is the rule classifier of a packet broker filter chip. It
+serves four 400GbE ingress pipes, one lane each. A lane searches eight header
+fields in three-level interval trees, joins the eight 8-bit class IDs into a
+64-bit key and hashes the key to two candidate rows of a cross-product table
+spread over 16 banks. The bank that holds the key returns a 48-bit tool-port
+bitmap and counts the packet and its bytes. A reorder buffer returns each
+lane's results in header order. A management ring on its own clock loads the
+tables and reads the counters. The block is built in ASAP7 at 1.41 GHz as one
+top level, ``cls_top``, with four copies of one hardened lane partition,
+``cls_lane``.
+
+What is visible at the ports and registers is specified in the interface
+document. This plan gives the structure behind it.
+
+Levels and sizes
+----------------
+
+========== ============== ========== ============== ==========================
+Level      Module         Instances  Own cells      Memories
+                                     (estimate)
+========== ============== ========== ============== ==========================
+Lane       ``cls_lane``   4          60,000         8 x ``fakeram7_64x256``
+Top        ``cls_top``    1          44,000         16 x ``fakeram_256x128``,
+                                                    16 x ``fakeram_256x64``
+========== ============== ========== ============== ==========================
+
+The search fanout ``FANOUT`` (4 to 7) is a parameter of ``cls_lane`` whose
+default is the one value of the design. It is set at the first synthesis to
+the value whose lane cell count comes nearest 60,000. The runs record gives
+the count for each value tried.
+
+Clocks, modes and resets
+------------------------
+
+======== ======== ====================== ======================================
+Clock    Period   Mode                   Domain
+======== ======== ====================== ======================================
+clk      0.709 ns func                   Lanes, banks, networks, status, the
+                                         core side of the bridge
+ring_clk 4.0 ns   func                   Ring stop, the ring side of the bridge
+both     10 ns    shift                  Every scan flop
+======== ======== ====================== ======================================
+
+In ``shift`` mode both clock ports carry the 100 MHz shift clock and
+``scan_en`` is 1. Every flop is a scan flop (``SDFH``), and every chain stays
+within one clock domain. Chains 0 to 7 hold core flops and chain 8 the ring
+flops at the top. Each lane has eight chains of its own.
+
+Each reset input passes through a three-stage synchronizer in its own domain
+and then acts synchronously, because no ASAP7 scan flop has an asynchronous
+reset. The core reset reaches the banks one register after its synchronizer,
+and the lanes two registers after it. The top holds each lane's ``rst_n`` low
+until the banks have finished their part of the initialization pass, so that
+no lane takes a header before every table is clear.
+
+======================= =======================================================
+Event after rst_n rises Cycles of clk
+======================= =======================================================
+Synchronizer            3
+Bank reset ends         4
+Bank initialization     256, one row of every bank memory a cycle
+Lane reset ends         262
+Lane initialization     64, one word of every node memory a cycle
+hdr_ready, INIT_DONE    about 330, always below the specified 400
+======================= =======================================================
+
+The bridge between the ring and the core has a side in each domain. Each side
+is reset by its own domain's reset and, through a synchronizer, by the other
+domain's, so that a reset of either domain alone resets the whole bridge. The
+minimum reset length of 16 ns lets the slower side see the reset for at least
+one full cycle after its three-stage synchronizer.
+
+Lane pipeline
+-------------
+
+The numbers are clock edges counted from the edge that takes the header.
+
+===== =========================================================================
+Edge  Work
+===== =========================================================================
+1     Header input register, taken from the pins or from a two-entry skid
+      buffer. ``hdr_ready`` is a register.
+2     Level-one compare of each field against its F-1 keys. The index ``i1``
+      is registered as a one-hot vector in several copies.
+3     Level-two node select by ``i1``: node ``i1``'s keys are registered.
+4     Level-two compare, ``i2``, and the node memory address ``i1*8+i2``
+      registered.
+5     Node memory access.
+6     Level-three compare on the memory output and leaf select. The class ID
+      is registered.
+7     Both hashes, credit check and issue. The request is registered at the
+      north edge.
+8     Request bus stage in the top, midway on the lane's west or east branch.
+9     Bank input queue entry.
+10    Round-robin grant among the lanes and cross-product memory access.
+11    Key tag compare. The response is registered at the bank. A hit with its
+      count enable set enters the counter queue.
+12    Response bus stage, midway on the branch.
+13    Reorder buffer entry written from the lane's response pins.
+14    Retire of the oldest complete entry into the retire register.
+15    Result output register, behind a two-entry skid buffer.
+===== =========================================================================
+
+This gives 15 cycles without bank contention, within the specified 16.
+
+Edges 1 to 6 never stall. A lane admits a header into edge 1 only while it
+holds an admission token. It has eight, one for each entry of the issue queue
+that sits between edges 6 and 7. A token is spent at admission and returned at
+issue, so a lookup that cannot issue always finds room in the queue. The
+queue is bypassed when it is empty. A lookup issues when it holds a credit for
+both of its banks and a free reorder buffer entry. A configuration access to
+a node memory holds back one admission, and the resulting empty slot reaches
+the memory at edge 5, where the access takes it.
+
+The reorder buffer has 16 entries, so the tag is 4 bits. Each entry holds the
+key, the flags, both candidates' done and hit bits and one 48-bit bitmap,
+written by candidate 0 on a hit and by candidate 1 on a hit unless candidate 0
+has already hit.
+
+Banks and networks
+------------------
+
+Bank ``b`` is cross-product memory ``b`` with counter memory ``b``. Banks
+``2c`` and ``2c+1`` form column group ``c``, counted from the west.
+
+Request network. Each lane's request leaves its north edge once and splits
+into a west branch and an east branch. A branch holds one register stage
+placed midway along it. Column groups ``0`` to ``2L`` are on lane ``L``'s west
+branch and the others on its east branch. The stage's register feeds every
+bank on the branch, and the bank that a candidate names writes the request
+into its queue at the next edge.
+
+Bank queue and grant. A bank keeps two entries for each lane. Each cycle it
+grants the oldest entry of one lane, round robin over the lanes with an entry,
+and reads the row. A configuration access takes the memory's cycle instead,
+ahead of lookups. The grant also stops while the bank's response queue or
+counter queue could overflow from what is already in flight. The freed
+entry's credit is registered at the bank and returns to the lane over the
+same branch stage, so a credit comes back six edges after the request that
+spent it at the earliest.
+
+Response network. A bank writes each response into its four-entry response
+queue. For each lane, group and branch, a stage register midway along the
+branch takes one response a cycle from the banks on the branch whose queue
+head is for that lane, round robin, and sends the bank a registered taken
+pulse. A bank taken in one cycle is not offered in the next, since its head
+then still shows the taken response. At the lane's north edge the top merges
+the west and east stages of each group into the lane's ``rsp_a`` or ``rsp_b``
+port, alternating when both hold a response. A stage that loses keeps its
+response and takes no new one that cycle.
+
+Counter pipeline. Each counter memory runs in frames of four cycles: read for
+operation A, read for operation B, write for A, write for B. So it takes two
+operations every four cycles. An operation is an update from the counter
+queue, a ring READ or a ring READ_CLEAR, and ring operations go first. The
+read data is valid in the cycle after the read. In that cycle the adder adds
+one packet and the length, a READ keeps the value and a READ_CLEAR makes
+zero, and the result is registered for the write. Operation B reads before
+A's write, so when B's row equals A's, B takes A's registered result through
+a forwarding multiplexer in place of the memory's data. The add and the
+multiplexer fit in one cycle. Operation A of the next frame reads after both
+writes and needs no forwarding.
+
+Configuration chain. Requests and replies travel one register a node along a
+core-clock chain: the bridge, banks 0 to 15 from west to east, lane 3, lane 2,
+the status node in the middle of the band's south edge, lane 1, lane 0, and
+back to the bridge. A node takes a request that it owns and later sends the
+reply onward, and passes everything else. A request that comes back to the
+bridge unclaimed gets BAD_ADDRESS.
+
+Bridge. The ring side holds the request in a register and toggles a request
+flag. The core side sees the flag through a three-stage synchronizer, takes
+the held request, gives it the next transaction tag and sends it on the chain.
+It keeps only a reply with the outstanding tag, holds the reply data in a
+register and toggles an acknowledge flag back. Only a core reset resets the
+tag counter, so a request after a ring reset never reuses the tag of one
+still on the chain. After a reset of its core side the bridge waits 128
+cycles before it sends a request. That is longer than any transaction takes,
+so one that was cut off by the reset has left the chain by then. The ring stop
+replies NOT_READY at once while the synchronized STATUS.INIT_DONE is low.
+
+Memories
+--------
+
+Each memory is single ported and sits behind a wrapper. Read data is valid
+only in the cycle after an access with ``ce_in`` high and is unknown
+otherwise, so every value that is needed later is registered. A write writes
+the whole word.
+
+================== ===== ======================= ==============================
+Macro              Count Use                     Word
+================== ===== ======================= ==============================
+fakeram7_64x256    32    Level-three node store  F-1 keys and F leaf IDs
+fakeram_256x128    16    Cross-product bank      valid, count enable, counter
+                                                 row, bitmap, key tag
+fakeram_256x64     16    Counter bank            byte and packet count
+================== ===== ======================= ==============================
+
+Floorplan
+---------
+
+The four lanes stand in a row along the south edge of the top, lane 0
+westmost, and the bank band lies to their north. Data enters a lane from the
+south, climbs through its search to the north edge, crosses the band to the
+banks and returns to the same edge, and leaves the lane to the south.
+
+============================ ===================================================
+Item                         First outline
+============================ ===================================================
+Lane partition               about 200 x 174 um at 63% utilization
+Channels between partitions  12 um
+Top                          about 856 x 298 um, about 3:1
+Band                         about 100 um high, above a 12 um channel
+South margin                 8 um of rows for the port buffers
+============================ ===================================================
+
+The outline is corrected from the first placed cell area.
+
+In a lane the eight node memories stand in two rows of four in the middle, in
+facing pairs, so that each pair's pins face a shared channel with its
+level-three compare logic. The level-one and level-two key registers lie to
+the south of the memories, near the header pins, and the hash, request,
+response and reorder logic to the north. In the band each column group holds
+the even cross-product memory, mirrored, then its two counter memories facing
+outward, then the odd cross-product memory, with each bank's logic in the
+channel its pins face. The ring stop and the bridge sit at the west end of the
+band.
+
+Power and layers
+----------------
+
+Lanes route on M1 to M6 and the top on M1 to M7. A lane's grid has M1 rails,
+M5 straps that also join the memories' M4 supply stripes, and M6 straps that
+are its supply pins. The top adds M7 straps over the whole die, which are the
+block's supply pins and meet the lanes' M6 straps. The static drop limit is 1%
+in a lane and 2% at the top, so that their sum stays within the specified 3%.

@@ -1,0 +1,28 @@
+# Lane partition limits
+kind = "block"
+kit = "asap7"
+cells = 120000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+
+# Node memory power for static drop
+[power.macro_mw]
+fakeram7_64x256 = 2.0
+
+# Scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# Core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.020]
