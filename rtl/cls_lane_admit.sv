@@ -1,0 +1,89 @@
+// Header admission
+
+module cls_lane_admit #(
+  parameter int WIDTH = 182
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             init_done,
+  input  logic             hold,
+  input  logic             issue,
+
+  input  logic             hdr_valid,
+  output logic             hdr_ready,
+  input  logic [WIDTH-1:0] hdr_data,
+
+  output logic             admit_valid,
+  output logic             admit_slot,
+  output logic [WIDTH-1:0] admit_data
+);
+
+  localparam int TOKENS = cls_pkg::ISSUE_DEPTH;
+  localparam int TOKEN_W = $clog2(TOKENS + 1);
+
+  logic [WIDTH-1:0] skid [2];
+  logic [1:0] skid_count;
+  logic skid_write;
+  logic skid_read;
+  logic [TOKEN_W-1:0] tokens;
+
+  // Admit from the skid buffer first, then from the pins
+  logic transfer;
+  logic waiting;
+  logic admit;
+  logic push;
+  logic pop;
+  logic [1:0] skid_count_next;
+
+  always_comb begin
+    transfer = hdr_valid && hdr_ready;
+    waiting = skid_count != 2'd0;
+    admit = (waiting || transfer) && tokens != '0 && !hold;
+    push = transfer && (waiting || !admit);
+    pop = admit && waiting;
+    skid_count_next = skid_count + 2'(push) - 2'(pop);
+  end
+
+  // Update tokens, skid pointers and ready
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      tokens <= TOKEN_W'(TOKENS);
+      hdr_ready <= 1'b0;
+      admit_valid <= 1'b0;
+      admit_slot <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      skid_write <= skid_write ^ push;
+      skid_read <= skid_read ^ pop;
+      tokens <= tokens - TOKEN_W'(admit) + TOKEN_W'(issue);
+      hdr_ready <= init_done && skid_count_next != 2'd2;
+      admit_valid <= admit;
+      admit_slot <= hold;
+    end
+  end
+
+  // Capture the pins into a free skid entry every cycle
+  always_ff @(posedge clk) begin
+    if (skid_count != 2'd2) begin
+      skid[skid_write] <= hdr_data;
+    end
+  end
+
+  // Header input register
+  always_ff @(posedge clk) begin
+    if (waiting) begin
+      admit_data <= skid[skid_read];
+    end else begin
+      admit_data <= hdr_data;
+    end
+  end
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (reset) tokens <= TOKEN_W'(TOKENS));
+  assert property (@(posedge clk) disable iff (reset) skid_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset) !(push && skid_count == 2'd2));
+
+endmodule
