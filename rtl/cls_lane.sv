@@ -1,7 +1,7 @@
 // Classifier lane
 
 module cls_lane #(
-  parameter int FANOUT = 7
+  parameter int FANOUT = cls_pkg::SEARCH_FANOUT
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -82,8 +82,8 @@ module cls_lane_admit #(
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) tokens <= TOKEN_W'(TOKENS));
-  assert property (@(posedge clk) disable iff (reset) skid_count <= 2'd2);
-  assert property (@(posedge clk) disable iff (reset) !(push && skid_count == 2'd2));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) tokens <= TOKEN_W'(TOKENS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) skid_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && skid_count == 2'd2));
 
 endmodule

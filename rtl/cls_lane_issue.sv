@@ -220,13 +220,13 @@ module cls_lane_issue (
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) count <= COUNT_W'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset) !queued || (head_bank_a == head.bank_a && head_bank_b == head.bank_b));
-  assert property (@(posedge clk) disable iff (reset) !(lookup_valid && count == COUNT_W'(DEPTH)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= COUNT_W'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !queued || (head_bank_a == head.bank_a && head_bank_b == head.bank_b));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lookup_valid && count == COUNT_W'(DEPTH)));
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (reset) credits_a[g] <= 2'(BANK_ENTRIES));
-    assert property (@(posedge clk) disable iff (reset) credits_b[g] <= 2'(BANK_ENTRIES));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) credits_a[g] <= 2'(BANK_ENTRIES));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) credits_b[g] <= 2'(BANK_ENTRIES));
   end
 
 endmodule

@@ -133,8 +133,8 @@ module cls_lane_rob (
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) count <= (TAG_W+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset) (take_a & done_a) == '0);
-  assert property (@(posedge clk) disable iff (reset) (take_b & done_b) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= (TAG_W+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (take_a & done_a) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (take_b & done_b) == '0);
 
 endmodule

@@ -2,6 +2,9 @@
 
 package cls_pkg;
 
+  // Search fanout of every lane
+  localparam int SEARCH_FANOUT = 7;
+
   // Lookup and key
   localparam int FIELDS = 8;
   localparam int CLASS_W = 8;

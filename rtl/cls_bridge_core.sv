@@ -1,0 +1,113 @@
+// Core side of the bridge
+
+module cls_bridge_core
+  import cls_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Ring side, all from ring-domain registers
+  input  logic ring_reset,
+  input  logic req,
+  input  logic [1:0] held_op,
+  input  logic [CFG_ADDR_W-1:0] held_addr,
+  input  logic [CFG_DATA_W-1:0] held_data,
+  output logic side_reset,
+  output logic ack,
+  output logic [1:0] reply_status,
+  output logic [CFG_DATA_W-1:0] reply_data,
+
+  // Chain
+  output logic cfg_out_valid,
+  output logic cfg_out_reply,
+  output logic [CFG_TAG_W-1:0] cfg_out_tag,
+  output logic [1:0] cfg_out_op,
+  output logic [CFG_ADDR_W-1:0] cfg_out_addr,
+  output logic [CFG_DATA_W-1:0] cfg_out_data,
+  input  logic cfg_in_valid,
+  input  logic cfg_in_reply,
+  input  logic [CFG_TAG_W-1:0] cfg_in_tag,
+  input  logic [1:0] cfg_in_op,
+  input  logic [CFG_DATA_W-1:0] cfg_in_data
+);
+
+  logic ring_down;
+  logic req_seen;
+  logic [7:0] quiet;
+  logic outstanding;
+  logic start;
+  logic finish;
+
+  cls_sync u_ring_reset_sync (
+    .clk(clk),
+    .d(ring_reset),
+    .q(ring_down)
+  );
+
+  cls_sync u_req_sync (
+    .clk(clk),
+    .d(req),
+    .q(req_seen)
+  );
+
+  // Reset this side on either domain's reset
+  always_ff @(posedge clk) begin
+    side_reset <= !rst_n || ring_down;
+  end
+
+  // Start a request after the quiet time, match its reply by tag
+  assign start = quiet[7] && !outstanding && (req_seen != ack);
+  assign finish = cfg_in_valid && outstanding && (cfg_in_tag == cfg_out_tag);
+
+  // Follow the request flag while in reset so that no stale edge starts a request
+  always_ff @(posedge clk) begin
+    if (side_reset) begin
+      ack <= req_seen;
+      quiet <= '0;
+      outstanding <= 1'b0;
+      cfg_out_valid <= 1'b0;
+    end
+    else begin
+      if (!quiet[7]) begin
+        quiet <= quiet + 1'b1;
+      end
+      cfg_out_valid <= start;
+      if (start) begin
+        outstanding <= 1'b1;
+      end
+      else if (finish) begin
+        outstanding <= 1'b0;
+        ack <= !ack;
+      end
+    end
+  end
+
+  // Give each request the next tag, cleared only by a core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_out_tag <= '0;
+    end
+    else if (start) begin
+      cfg_out_tag <= cfg_out_tag + 1'b1;
+    end
+  end
+
+  assign cfg_out_reply = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cfg_out_op <= held_op;
+      cfg_out_addr <= held_addr;
+      cfg_out_data <= held_data;
+    end
+  end
+
+  // Hold the reply, a request that comes back unclaimed gets BAD_ADDRESS
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      reply_status <= cfg_in_reply ? cfg_in_op : STATUS_BAD_ADDRESS;
+      reply_data <= cfg_in_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,103 @@
+// Ring side of the bridge
+
+module cls_bridge_ring
+  import cls_pkg::*;
+(
+  input  logic ring_clk,
+  input  logic rst_n,
+
+  // Core side, all from core-domain registers
+  input  logic core_rst_n,
+  input  logic core_reset,
+  input  logic ack,
+  input  logic [1:0] core_status,
+  input  logic [CFG_DATA_W-1:0] core_data,
+
+  // Ring stop
+  input  logic request_valid,
+  output logic request_ready,
+  input  logic [1:0] request_op,
+  input  logic [CFG_ADDR_W-1:0] request_addr,
+  input  logic [CFG_DATA_W-1:0] request_data,
+  output logic in_reset,
+  output logic done,
+  output logic [1:0] reply_status,
+  output logic [CFG_DATA_W-1:0] reply_data,
+
+  // Held request for the core side
+  output logic req,
+  output logic [1:0] held_op,
+  output logic [CFG_ADDR_W-1:0] held_addr,
+  output logic [CFG_DATA_W-1:0] held_data
+);
+
+  logic core_alive;
+  logic core_busy;
+  logic ack_seen;
+  logic pending;
+  logic accept;
+  logic finish;
+
+  cls_sync u_core_reset_sync (
+    .clk(ring_clk),
+    .d(core_rst_n),
+    .q(core_alive)
+  );
+
+  cls_sync u_core_busy_sync (
+    .clk(ring_clk),
+    .d(core_reset),
+    .q(core_busy)
+  );
+
+  cls_sync u_ack_sync (
+    .clk(ring_clk),
+    .d(ack),
+    .q(ack_seen)
+  );
+
+  // Reset this side on either domain's reset
+  always_ff @(posedge ring_clk) begin
+    in_reset <= !rst_n || !core_alive;
+  end
+
+  // Toggle the request flag and wait for the acknowledge to match it
+  assign request_ready = !in_reset && !core_busy && !pending;
+  assign accept = request_valid && request_ready;
+  assign finish = pending && (ack_seen == req);
+
+  always_ff @(posedge ring_clk) begin
+    if (in_reset) begin
+      req <= 1'b0;
+      pending <= 1'b0;
+      done <= 1'b0;
+    end
+    else begin
+      done <= finish;
+      if (accept) begin
+        req <= !req;
+        pending <= 1'b1;
+      end
+      else if (finish) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (accept) begin
+      held_op <= request_op;
+      held_addr <= request_addr;
+      held_data <= request_data;
+    end
+  end
+
+  // Take the core side's held reply once its acknowledge is seen
+  always_ff @(posedge ring_clk) begin
+    if (finish) begin
+      reply_status <= core_status;
+      reply_data <= core_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,57 @@
+// Shift register queue
+
+module cls_shift_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter int COUNT_W = 3
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic [WIDTH-1:0] head,
+  output logic [COUNT_W-1:0] count
+);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] behind [DEPTH];
+  logic [COUNT_W-1:0] kept;
+
+  // Count the entries that stay after a pop
+  assign kept = pop ? count - 1'b1 : count;
+
+  // Shift toward the head, append behind the last kept entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    if (index < DEPTH - 1) begin : g_inner
+      assign behind[index] = entry[index + 1];
+    end
+    else begin : g_last
+      assign behind[index] = entry[index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (push && kept == COUNT_W'(index)) begin
+        entry[index] <= push_data;
+      end
+      else if (pop) begin
+        entry[index] <= behind[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end
+    else begin
+      count <= kept + COUNT_W'(push);
+    end
+  end
+
+  assign head = entry[0];
+
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_W'(DEPTH)));
+
+endmodule

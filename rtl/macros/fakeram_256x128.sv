@@ -1,0 +1,31 @@
+// Memory model, 256 words of 128 bits
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [127:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  // Write the whole word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  // Read data is unknown after a write or an idle cycle
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

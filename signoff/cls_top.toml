@@ -1,0 +1,32 @@
+include = "signoff/cls_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/cls_top/synth.v"
+def = "build/cls_top/placed.def"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "cls_lane"
+lef = "build/cls_lane/cls_lane.lef"
+lib = { slow = "build/cls_lane/cls_lane_slow.lib", fast = "build/cls_lane/cls_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cls_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cls_top.sdc"]
