@@ -21,10 +21,11 @@ ring_rst_n Ring reset, active low                 Asynchronous input
 ========== ====================================== ============================
 
 Both resets are synchronized inside the block. Both clocks must run while
-either reset is asserted. Each reset must stay low for at least 16 ns and for
-at least 24 cycles of ``clk`` (four ``ring_clk`` periods cover both). The
-length covers a three-stage synchronizer in the slower domain, the core reset
-pipeline and the reset of the other side of the ring-to-core bridge.
+either reset is asserted. Each reset must stay low for at least 20 ns, which
+is five ``ring_clk`` periods and 29 cycles of ``clk``. The length covers a
+three-stage synchronizer in the slower domain with one cycle of late
+resolution, the core reset pipeline and the reset of the other side of the
+ring-to-core bridge.
 
 A core reset (``rst_n`` low) clears every core-domain register, aborts any
 lookup in flight and resets both sides of the bridge. Table contents in the
@@ -35,12 +36,20 @@ stays low until the pass is over, which is at most 400 cycles of ``clk`` after
 ``rst_n`` rises. STATUS.INIT_DONE rises at the same time.
 
 A ring reset (``ring_rst_n`` low) clears the ring stop and both sides of the
-bridge. Lookups, tables and counters are not affected, and the header and
-result links keep running.
+bridge, except the bridge's transaction tag counter, which only a core reset
+clears. Lookups, tables and counters are not affected, and the header and
+result links keep running. Assert ``ring_rst_n`` for the whole management
+ring at once, with its links flushed, or while no message is part-way through
+this stop. A stop that is reset between the two flits of a message loses the
+message framing.
 
-While a domain is in reset none of its ports accepts or offers a transfer:
-``hdr<L>_ready`` and ``res<L>_valid`` are low during a core reset, and
-``ring_in_ready`` and ``ring_out_valid`` are low during a ring reset.
+While a domain is in reset none of its ports accepts or offers a transfer.
+``hdr<L>_ready`` and ``res<L>_valid`` are low from the sixth ``clk`` edge
+after ``rst_n`` falls until the initialization pass is over.
+``ring_in_ready`` and ``ring_out_valid`` are low from the fourth ``ring_clk``
+edge after ``ring_rst_n`` falls until the fourth edge after it rises. A
+result that was offered when the core reset arrived is withdrawn without a
+transfer.
 
 Header link
 -----------
@@ -48,8 +57,8 @@ Header link
 One link per lane ``L`` (0 to 3). A header is transferred at each rising edge
 of ``clk`` at which ``hdr<L>_valid`` and ``hdr<L>_ready`` are both high.
 ``hdr<L>_ready`` is driven from a register and does not depend on
-``hdr<L>_valid`` in the same cycle. The data must be stable while
-``hdr<L>_valid`` is high.
+``hdr<L>_valid`` in the same cycle. Once ``hdr<L>_valid`` is high, it and the
+data stay unchanged until the transfer.
 
 ======================== ===== ==== ==========================================
 Port                     Width Dir  Description
@@ -95,16 +104,22 @@ Latency and rate
 ----------------
 
 The latency of a header is the number of ``clk`` cycles from the edge at which
-it is transferred on the header link to the edge at which its result is first
-offered with ``res<L>_ready`` high. With no other lookup waiting at either of
-its two banks and the result link ready, the latency is exactly 15 cycles. The
-specification's limit is 16.
+it is transferred on the header link to the first edge at which its result
+could be transferred, that is, the first edge with its result on
+``res<L>_valid`` and ``res<L>_ready`` high. Without contention, the latency is
+exactly 15 cycles: a header transferred at edge ``t`` has its result
+transferred at edge ``t+15`` when ``res<L>_ready`` is high there. Without
+contention means that the lane holds no other unfinished lookup and that no
+other lookup is queued at, granted by, or waiting in the response queue of
+either of its two banks. The specification's limit is 16.
 
 Each lane takes a header in every cycle while it has room, and on random keys,
 with all four lanes loaded and the result links ready, each lane completes at
 least one lookup every two cycles (705 million a second at 1.41 GHz). A lane
-holds ``hdr<L>_ready`` low when eight headers are waiting to be issued to the
-banks, when its reorder buffer is full or while the result link is held.
+admits at most eight headers that have not yet been issued to the banks. When
+all eight are waiting (for bank credits, for a free reorder buffer entry or
+behind a held result link), further headers fill the two-entry skid buffer
+and ``hdr<L>_ready`` falls.
 
 Lookup
 ------
@@ -197,9 +212,21 @@ banks count it if both rows have counting enabled.
 Moving a rule between its candidates without counting it twice takes three
 writes: write the new row with the count enable clear, overwrite the old row
 (invalid, or with another rule), then write the new row again with the count
-enable set. Packets that hit the new row between the first and the third
-write are not counted. That is at most the lookups of one ring transaction
-time, about 0.3 us.
+enable set. Until the second write the old row counts every packet. Packets
+that hit the new row between the second and the third write are not counted,
+which is the traffic of one ring transaction if software sends the third
+write at once.
+
+Scan
+----
+
+============= ===== ==== =====================================================
+Port          Width Dir  Description
+============= ===== ==== =====================================================
+scan_en       1     in   Scan shift enable, 0 in functional operation
+scan_in       9     in   Chain inputs: 0 to 7 core flops, 8 ring flops
+scan_out      9     out  Chain outputs
+============= ===== ==== =====================================================
 
 Management ring
 ---------------
@@ -255,6 +282,10 @@ to the classifier and is taken off the ring. Every other message is passed on
 to ``ring_out`` unchanged and in order. The stop works on one request at a
 time. A second request to the stop waits in ``ring_in`` until the first one's
 reply has left, and messages behind it wait too.
+
+A request to the classifier whose opcode is not 1, 2 or 3, or whose address
+breaks the register map's rules, gets BAD_ADDRESS. These checks come before
+the NOT_READY check.
 
 The reply goes to the request's source, with source 0x01, the request's
 opcode plus 8, its sequence number and its address. Its data flit is the read
@@ -315,8 +346,10 @@ bank one for cross-product rows. A staged part write whose word address
 (field and node, or row) differs from the buffer's clears the buffer before it
 is stored. The last part writes the word only when the buffer holds every
 earlier part for the same word address; the buffer is then emptied. Otherwise
-the last part gets BAD_SEQUENCE and nothing is written. Staged parts survive a
-ring reset and are cleared by a core reset.
+the last part gets BAD_SEQUENCE, nothing is written and the buffer is left as
+it was. A READ, or a request that gets BAD_ADDRESS, leaves the buffer
+unchanged. Staged parts survive a ring reset and are cleared by a core
+reset.
 
 Where requests meet
 -------------------

@@ -70,8 +70,9 @@ hdr_ready, INIT_DONE    about 330, always below the specified 400
 The bridge between the ring and the core has a side in each domain. Each side
 is reset by its own domain's reset and, through a synchronizer, by the other
 domain's, so that a reset of either domain alone resets the whole bridge. The
-minimum reset length of 16 ns lets the slower side see the reset for at least
-one full cycle after its three-stage synchronizer.
+minimum reset length of 20 ns lets the slower side see the reset for at least
+one full cycle after its three-stage synchronizer, even when a synchronizer
+resolves one cycle late.
 
 Lane pipeline
 -------------
@@ -143,13 +144,13 @@ same branch stage, so a credit comes back six edges after the request that
 spent it at the earliest.
 
 Response network. A bank writes each response into its four-entry response
-queue. For each lane, group and branch, a stage register midway along the
-branch takes one response a cycle from the banks on the branch whose queue
-head is for that lane, round robin, and sends the bank a registered taken
+queue. For each lane, bank parity (even or odd) and branch, a stage register
+midway along the branch takes one response a cycle from the banks of that
+parity on the branch whose queue head is for that lane, round robin, and sends the bank a registered taken
 pulse. A bank taken in one cycle is not offered in the next, since its head
 then still shows the taken response. At the lane's north edge the top merges
-the west and east stages of each group into the lane's ``rsp_a`` or ``rsp_b``
-port, alternating when both hold a response. A stage that loses keeps its
+the west and east stages of each parity into the lane's ``rsp_a`` or
+``rsp_b`` port, alternating when both hold a response. A stage that loses keeps its
 response and takes no new one that cycle.
 
 Counter pipeline. Each counter memory runs in frames of four cycles: read for
@@ -164,8 +165,8 @@ a forwarding multiplexer in place of the memory's data. The add and the
 multiplexer fit in one cycle. Operation A of the next frame reads after both
 writes and needs no forwarding.
 
-Configuration chain. Requests and replies travel one register a node along a
-core-clock chain: the bridge, banks 0 to 15 from west to east, lane 3, lane 2,
+Configuration chain. Requests and replies travel one register a node (two in
+a lane) along a core-clock chain: the bridge, banks 0 to 15 from west to east, lane 3, lane 2,
 the status node in the middle of the band's south edge, lane 1, lane 0, and
 back to the bridge. A node takes a request that it owns and later sends the
 reply onward, and passes everything else. A request that comes back to the
