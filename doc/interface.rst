@@ -44,12 +44,14 @@ this stop. A stop that is reset between the two flits of a message loses the
 message framing.
 
 While a domain is in reset none of its ports accepts or offers a transfer.
-``hdr<L>_ready`` and ``res<L>_valid`` are low from the sixth ``clk`` edge
-after ``rst_n`` falls until the initialization pass is over.
-``ring_in_ready`` and ``ring_out_valid`` are low from the fourth ``ring_clk``
-edge after ``ring_rst_n`` falls until the fourth edge after it rises. A
-result that was offered when the core reset arrived is withdrawn without a
-transfer.
+``hdr<L>_ready`` and ``res<L>_valid`` are low from the eighth ``clk`` edge
+after ``rst_n`` falls until the initialization pass is over, and headers
+taken in the cycles before are dropped. ``ring_in_ready`` and
+``ring_out_valid`` are low from the fifth ``ring_clk`` edge after
+``ring_rst_n`` falls until the fourth edge after it rises. A result that was
+offered when the core reset arrived is withdrawn without a transfer. Until
+the first reset has passed its synchronizer after power-up, the port
+registers are unknown.
 
 Header link
 -----------
@@ -280,8 +282,10 @@ The classifier's stop number is 0x01 (parameter ``STOP_ID`` of ``cls_top``).
 A message whose opcode is below 8 and whose destination is 0x01 is a request
 to the classifier and is taken off the ring. Every other message is passed on
 to ``ring_out`` unchanged and in order. The stop works on one request at a
-time. A second request to the stop waits in ``ring_in`` until the first one's
-reply has left, and messages behind it wait too.
+time. A second request to the stop waits until the first one's reply has
+left, and messages behind it wait too. The stop may take up to two flits into
+its input buffer meanwhile, so the wait can be seen on ``ring_in`` only from
+the third flit on.
 
 A request to the classifier whose opcode is not 1, 2 or 3, or whose address
 breaks the register map's rules, gets BAD_ADDRESS. These checks come before

@@ -172,16 +172,24 @@ back to the bridge. A node takes a request that it owns and later sends the
 reply onward, and passes everything else. A request that comes back to the
 bridge unclaimed gets BAD_ADDRESS.
 
-Bridge. The ring side holds the request in a register and toggles a request
-flag. The core side sees the flag through a three-stage synchronizer, takes
-the held request, gives it the next transaction tag and sends it on the chain.
-It keeps only a reply with the outstanding tag, holds the reply data in a
-register and toggles an acknowledge flag back. Only a core reset resets the
-tag counter, so a request after a ring reset never reuses the tag of one
-still on the chain. After a reset of its core side the bridge waits 128
-cycles before it sends a request. That is longer than any transaction takes,
-so one that was cut off by the reset has left the chain by then. The ring stop
-replies NOT_READY at once while the synchronized STATUS.INIT_DONE is low.
+Bridge. The two sides use a four-phase handshake of level flags (request
+high, acknowledge high, request low, acknowledge low), each seen through a
+three-stage synchronizer. The ring side writes the request into a held
+register and raises the request flag a cycle later. The core side takes the
+held request, gives it the next transaction tag and sends it on the chain. It
+keeps only a reply with the outstanding tag, writes the reply into a held
+register and raises the acknowledge flag a cycle later. The held registers
+have no reset, so a reset never changes data that the other side may be
+sampling, and a reset only ever drives a flag to its idle level, so it never
+looks like an event. The core side takes a new request only once it has seen
+the request flag low since its own reset ended, and only while INIT_DONE is
+set. Only a core reset resets the tag counter, so a request after a ring
+reset never reuses the tag of one still on the chain. After a ring reset the
+core side waits 128 cycles before it sends a request. That is longer than any
+transaction takes, so one that was cut off by the reset has left the chain by
+then. The ring stop replies NOT_READY at once while the synchronized
+STATUS.INIT_DONE is low, and to a request in progress when a core reset
+reaches the ring side.
 
 Memories
 --------

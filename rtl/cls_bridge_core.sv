@@ -5,9 +5,10 @@ module cls_bridge_core
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic init_done,
 
   // Ring side, all from ring-domain registers
-  input  logic ring_reset,
+  input  logic ring_rst_n,
   input  logic req,
   input  logic [1:0] held_op,
   input  logic [CFG_ADDR_W-1:0] held_addr,
@@ -31,17 +32,19 @@ module cls_bridge_core
   input  logic [CFG_DATA_W-1:0] cfg_in_data
 );
 
-  logic ring_down;
+  logic ring_alive;
   logic req_seen;
   logic [7:0] quiet;
+  logic armed;
   logic outstanding;
+  logic replied;
   logic start;
   logic finish;
 
   cls_sync u_ring_reset_sync (
     .clk(clk),
-    .d(ring_reset),
-    .q(ring_down)
+    .d(ring_rst_n),
+    .q(ring_alive)
   );
 
   cls_sync u_req_sync (
@@ -52,24 +55,31 @@ module cls_bridge_core
 
   // Reset this side on either domain's reset
   always_ff @(posedge clk) begin
-    side_reset <= !rst_n || ring_down;
+    side_reset <= !rst_n || !ring_alive;
   end
 
-  // Start a request after the quiet time, match its reply by tag
-  assign start = quiet[7] && !outstanding && (req_seen != ack);
+  // Take a request only when armed, initialized, quiet and idle
+  // The side arms once it has seen the request flag low after its own reset,
+  // because a flag still high from before the reset belongs to a request that
+  // the ring side is about to drop.
+  assign start = armed && init_done && quiet[7] && req_seen && !outstanding && !replied && !ack;
   assign finish = cfg_in_valid && outstanding && (cfg_in_tag == cfg_out_tag);
 
-  // Follow the request flag while in reset so that no stale edge starts a request
   always_ff @(posedge clk) begin
     if (side_reset) begin
-      ack <= req_seen;
       quiet <= '0;
+      armed <= 1'b0;
       outstanding <= 1'b0;
+      replied <= 1'b0;
+      ack <= 1'b0;
       cfg_out_valid <= 1'b0;
     end
     else begin
       if (!quiet[7]) begin
         quiet <= quiet + 1'b1;
+      end
+      if (!req_seen) begin
+        armed <= 1'b1;
       end
       cfg_out_valid <= start;
       if (start) begin
@@ -77,7 +87,15 @@ module cls_bridge_core
       end
       else if (finish) begin
         outstanding <= 1'b0;
-        ack <= !ack;
+      end
+      replied <= finish;
+
+      // Raise the acknowledge a cycle after the reply is held, drop it with the request
+      if (replied) begin
+        ack <= 1'b1;
+      end
+      else if (!req_seen) begin
+        ack <= 1'b0;
       end
     end
   end
@@ -103,11 +121,17 @@ module cls_bridge_core
   end
 
   // Hold the reply, a request that comes back unclaimed gets BAD_ADDRESS
+  // The reply registers have no reset, so a late look from the ring side
+  // after a core reset still finds the whole reply.
   always_ff @(posedge clk) begin
     if (finish) begin
       reply_status <= cfg_in_reply ? cfg_in_op : STATUS_BAD_ADDRESS;
       reply_data <= cfg_in_data;
     end
   end
+
+  // Handshake order
+  assert property (@(posedge clk) disable iff (side_reset !== 1'b0) start |-> !ack && !outstanding);
+  assert property (@(posedge clk) disable iff (side_reset !== 1'b0) ack |-> !outstanding);
 
 endmodule

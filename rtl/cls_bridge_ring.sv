@@ -34,7 +34,7 @@ module cls_bridge_ring
   logic core_alive;
   logic core_busy;
   logic ack_seen;
-  logic pending;
+  logic loading;
   logic accept;
   logic finish;
 
@@ -57,33 +57,37 @@ module cls_bridge_ring
   );
 
   // Reset this side on either domain's reset
+  // A core reset drops the request in progress here, and the stop answers it
+  // with NOT_READY because it sees in_reset before any acknowledge.
   always_ff @(posedge ring_clk) begin
     in_reset <= !rst_n || !core_alive;
   end
 
-  // Toggle the request flag and wait for the acknowledge to match it
-  assign request_ready = !in_reset && !core_busy && !pending;
+  // Start only from idle, with the core side out of reset and its acknowledge low
+  assign request_ready = !in_reset && !core_busy && !loading && !req && !ack_seen;
   assign accept = request_valid && request_ready;
-  assign finish = pending && (ack_seen == req);
+  assign finish = req && ack_seen;
 
+  // Raise the request a cycle after the held request is written
   always_ff @(posedge ring_clk) begin
     if (in_reset) begin
+      loading <= 1'b0;
       req <= 1'b0;
-      pending <= 1'b0;
       done <= 1'b0;
     end
     else begin
+      loading <= accept;
       done <= finish;
-      if (accept) begin
-        req <= !req;
-        pending <= 1'b1;
+      if (loading) begin
+        req <= 1'b1;
       end
       else if (finish) begin
-        pending <= 1'b0;
+        req <= 1'b0;
       end
     end
   end
 
+  // Keep the held request through resets so that it is never sampled mid-clear
   always_ff @(posedge ring_clk) begin
     if (accept) begin
       held_op <= request_op;

@@ -26,6 +26,7 @@ module cls_lane_admit #(
   logic skid_write;
   logic skid_read;
   logic [TOKEN_W-1:0] tokens;
+  logic open_port;
 
   // Admit from the skid buffer first, then from the pins
   logic transfer;
@@ -51,7 +52,7 @@ module cls_lane_admit #(
       skid_write <= 1'b0;
       skid_read <= 1'b0;
       tokens <= TOKEN_W'(TOKENS);
-      hdr_ready <= 1'b0;
+      open_port <= 1'b0;
       admit_valid <= 1'b0;
       admit_slot <= 1'b0;
     end else begin
@@ -59,11 +60,16 @@ module cls_lane_admit #(
       skid_write <= skid_write ^ push;
       skid_read <= skid_read ^ pop;
       tokens <= tokens - TOKEN_W'(admit) + TOKEN_W'(issue);
-      hdr_ready <= init_done && skid_count_next != 2'd2;
+      open_port <= init_done && skid_count_next != 2'd2;
       admit_valid <= admit;
       admit_slot <= hold;
     end
   end
+
+  // Close the port in the first cycle of a reset
+  // The register clears only at the edge that ends that cycle, so the
+  // reset itself also gates the pin to keep a header from being taken then.
+  assign hdr_ready = open_port && !reset;
 
   // Capture the pins into a free skid entry every cycle
   always_ff @(posedge clk) begin

@@ -26,23 +26,29 @@ module cls_lane_result (
   logic [RESULT_W-1:0] retired;
   logic [RESULT_W-1:0] skid;
   logic take;
+  logic offer;
 
   assign retired = {retire_hit, retire_ports, retire_key, retire_flags};
 
   // The late res_ready only enables the output and skid registers
-  assign take = res_ready || !res_valid;
+  assign take = res_ready || !offer;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      res_valid <= 1'b0;
+      offer <= 1'b0;
       skid_full <= 1'b0;
     end else begin
       if (take) begin
-        res_valid <= skid_full || retire_valid;
+        offer <= skid_full || retire_valid;
       end
-      skid_full <= !res_ready && (skid_full || (res_valid && retire_valid));
+      skid_full <= !res_ready && (skid_full || (offer && retire_valid));
     end
   end
+
+  // Withdraw the result in the first cycle of a reset
+  // The register clears only at the edge that ends that cycle, so the
+  // reset itself also gates the pin.
+  assign res_valid = offer && !reset;
 
   // Output register
   always_ff @(posedge clk) begin

@@ -42,6 +42,8 @@ module cls_ring_stop
 
   state_t state;
   logic init_ready;
+  logic accepting;
+  logic offering;
 
   logic [63:0] head;
   logic [1:0] held;
@@ -97,17 +99,23 @@ module cls_ring_stop
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      ring_in_ready <= 1'b0;
+      accepting <= 1'b0;
     end
     else begin
-      ring_in_ready <= held_next != 2'd2;
+      accepting <= held_next != 2'd2;
     end
   end
+
+  // Close both ports in the first cycle of a reset
+  // The registers clear only at the edge that ends that cycle, so each is
+  // gated with the reset itself to keep the ring from moving a flit then.
+  assign ring_in_ready = accepting && rst_n;
+  assign ring_out_valid = offering && rst_n;
 
   // Classify the head flit
   assign head_header = head_valid && !in_mid && state != DATA;
   assign head_ours = head[63:56] == STOP_ID && !head[47];
-  assign out_free = !ring_out_valid || ring_out_ready;
+  assign out_free = !offering || ring_out_ready;
 
   // Reply between messages, else pass the head on
   assign send_header = state == REPLY && !in_mid && out_free;
@@ -206,10 +214,10 @@ module cls_ring_stop
   // Load the output register
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      ring_out_valid <= 1'b0;
+      offering <= 1'b0;
     end
     else if (out_free) begin
-      ring_out_valid <= forward || send_header || send_data;
+      offering <= forward || send_header || send_data;
     end
   end
 

@@ -787,7 +787,8 @@ module cls_top
   cls_bridge_core u_bridge_core (
     .clk(clk),
     .rst_n(bridge_rst_n),
-    .ring_reset(ring_side_reset),
+    .init_done(init_done),
+    .ring_rst_n(ring_reset_n),
     .req(ring_req),
     .held_op(held_op),
     .held_addr(held_addr),
