@@ -57,6 +57,7 @@
     "top": "cls_tb",
     "files": [
       "tb/cls_tb_pkg.sv",
+      "tb/cls_tb_model_pkg.sv",
       "tb/cls_tb.sv"
     ],
     "inc": [],

@@ -45,6 +45,7 @@
       "rtl/cls_reset_ctrl.sv",
       "rtl/cls_top.sv",
       "tb/cls_tb_pkg.sv",
+      "tb/cls_tb_model_pkg.sv",
       "tb/cls_tb.sv"
     ],
     "inc": [],

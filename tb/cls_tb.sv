@@ -1,0 +1,2191 @@
+// Classifier top-level testbench
+
+`timescale 1ns/1ps
+
+module cls_tb;
+
+  import cls_pkg::*;
+  import cls_tb_pkg::*;
+  import cls_tb_model_pkg::*;
+
+  // Checking allowances
+  // The interface gives no cycle count for a reset to reach the ports, so the
+  // bench lets a synchronizer and the reset pipeline act before it checks them.
+  localparam int CORE_RESET_GRACE = 8;
+  localparam int RING_RESET_GRACE = 4;
+  localparam real SYNC_MARGIN_NS = 24.0;
+  localparam int OUTSTANDING_LIMIT = 32;
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam real RING_OFFSET_NS = 1.3;
+  localparam int CASE_DEPTH = 1024;
+
+  // Run options
+  string test_name;
+  real period_ns;
+  int seed;
+  int max_errors;
+  real watchdog_us;
+  real reset_min_ns;
+
+  // Clocks and resets
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // Lane ports
+  logic hdr_valid [LANES];
+  logic hdr_ready [LANES];
+  logic [31:0] hdr_src_ip [LANES];
+  logic [31:0] hdr_dst_ip [LANES];
+  logic [15:0] hdr_src_port [LANES];
+  logic [15:0] hdr_dst_port [LANES];
+  logic [15:0] hdr_vlan [LANES];
+  logic [15:0] hdr_ethertype [LANES];
+  logic [15:0] hdr_proto_dscp [LANES];
+  logic [15:0] hdr_inport_tcp [LANES];
+  logic [7:0] hdr_flags [LANES];
+  logic [13:0] hdr_len [LANES];
+  logic res_valid [LANES];
+  logic res_ready [LANES];
+  logic res_hit [LANES];
+  logic [47:0] res_ports [LANES];
+  logic [63:0] res_class [LANES];
+  logic [7:0] res_flags [LANES];
+
+  // Ring ports
+  logic ring_in_valid;
+  logic ring_in_ready;
+  logic [63:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_ready;
+  logic [63:0] ring_out_data;
+  logic [8:0] scan_out;
+
+  cls_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .hdr0_valid     (hdr_valid[0]),
+    .hdr0_ready     (hdr_ready[0]),
+    .hdr0_src_ip    (hdr_src_ip[0]),
+    .hdr0_dst_ip    (hdr_dst_ip[0]),
+    .hdr0_src_port  (hdr_src_port[0]),
+    .hdr0_dst_port  (hdr_dst_port[0]),
+    .hdr0_vlan      (hdr_vlan[0]),
+    .hdr0_ethertype (hdr_ethertype[0]),
+    .hdr0_proto_dscp(hdr_proto_dscp[0]),
+    .hdr0_inport_tcp(hdr_inport_tcp[0]),
+    .hdr0_flags     (hdr_flags[0]),
+    .hdr0_len       (hdr_len[0]),
+    .res0_valid     (res_valid[0]),
+    .res0_ready     (res_ready[0]),
+    .res0_hit       (res_hit[0]),
+    .res0_ports     (res_ports[0]),
+    .res0_class     (res_class[0]),
+    .res0_flags     (res_flags[0]),
+    .hdr1_valid     (hdr_valid[1]),
+    .hdr1_ready     (hdr_ready[1]),
+    .hdr1_src_ip    (hdr_src_ip[1]),
+    .hdr1_dst_ip    (hdr_dst_ip[1]),
+    .hdr1_src_port  (hdr_src_port[1]),
+    .hdr1_dst_port  (hdr_dst_port[1]),
+    .hdr1_vlan      (hdr_vlan[1]),
+    .hdr1_ethertype (hdr_ethertype[1]),
+    .hdr1_proto_dscp(hdr_proto_dscp[1]),
+    .hdr1_inport_tcp(hdr_inport_tcp[1]),
+    .hdr1_flags     (hdr_flags[1]),
+    .hdr1_len       (hdr_len[1]),
+    .res1_valid     (res_valid[1]),
+    .res1_ready     (res_ready[1]),
+    .res1_hit       (res_hit[1]),
+    .res1_ports     (res_ports[1]),
+    .res1_class     (res_class[1]),
+    .res1_flags     (res_flags[1]),
+    .hdr2_valid     (hdr_valid[2]),
+    .hdr2_ready     (hdr_ready[2]),
+    .hdr2_src_ip    (hdr_src_ip[2]),
+    .hdr2_dst_ip    (hdr_dst_ip[2]),
+    .hdr2_src_port  (hdr_src_port[2]),
+    .hdr2_dst_port  (hdr_dst_port[2]),
+    .hdr2_vlan      (hdr_vlan[2]),
+    .hdr2_ethertype (hdr_ethertype[2]),
+    .hdr2_proto_dscp(hdr_proto_dscp[2]),
+    .hdr2_inport_tcp(hdr_inport_tcp[2]),
+    .hdr2_flags     (hdr_flags[2]),
+    .hdr2_len       (hdr_len[2]),
+    .res2_valid     (res_valid[2]),
+    .res2_ready     (res_ready[2]),
+    .res2_hit       (res_hit[2]),
+    .res2_ports     (res_ports[2]),
+    .res2_class     (res_class[2]),
+    .res2_flags     (res_flags[2]),
+    .hdr3_valid     (hdr_valid[3]),
+    .hdr3_ready     (hdr_ready[3]),
+    .hdr3_src_ip    (hdr_src_ip[3]),
+    .hdr3_dst_ip    (hdr_dst_ip[3]),
+    .hdr3_src_port  (hdr_src_port[3]),
+    .hdr3_dst_port  (hdr_dst_port[3]),
+    .hdr3_vlan      (hdr_vlan[3]),
+    .hdr3_ethertype (hdr_ethertype[3]),
+    .hdr3_proto_dscp(hdr_proto_dscp[3]),
+    .hdr3_inport_tcp(hdr_inport_tcp[3]),
+    .hdr3_flags     (hdr_flags[3]),
+    .hdr3_len       (hdr_len[3]),
+    .res3_valid     (res_valid[3]),
+    .res3_ready     (res_ready[3]),
+    .res3_hit       (res_hit[3]),
+    .res3_ports     (res_ports[3]),
+    .res3_class     (res_class[3]),
+    .res3_flags     (res_flags[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (9'h0),
+    .scan_out       (scan_out)
+  );
+
+  // Reporting
+
+  int error_count;
+  cls_tb_model model;
+
+  function automatic string stamp();
+    return $sformatf("[%10.3f ns]", $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%s %s: %s", stamp(), test_name, message);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("%s ERROR %s: %s", stamp(), test_name, message);
+    if (error_count >= max_errors) begin
+      $display("BENCH FAIL");
+      $error("%s: %0d mismatches", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+
+  longint core_cycle;
+  longint ring_cycle;
+
+  initial begin : core_clock
+    real period;
+    int high_ps;
+    int low_ps;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 0.709;
+    end
+    high_ps = int'(period * 1000.0) / 2;
+    low_ps = int'(period * 1000.0) - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts off the core grid and never shares its period
+  initial begin : ring_clock
+    ring_clk = 1'b0;
+    #(RING_OFFSET_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Count rising edges seen while each reset is low
+  int core_low_edges;
+  int ring_low_edges;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges <= core_low_edges + 1;
+    end else begin
+      core_low_edges <= 0;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_low_edges <= ring_low_edges + 1;
+    end else begin
+      ring_low_edges <= 0;
+    end
+  end
+
+  // Lane state
+
+  pending_t header_queue [LANES][$];
+  lookup_t inflight [LANES][$];
+  pending_t header_current [LANES];
+  bit header_presenting [LANES];
+  int valid_percent [LANES];
+  int ready_percent [LANES];
+  bit ready_hold [LANES];
+  bit ready_before [LANES];
+  bit result_held [LANES];
+  result_t held_result [LANES];
+  longint accepted_count [LANES];
+  longint delivered_count [LANES];
+  int last_latency [LANES];
+  int max_latency;
+  bit check_latency;
+  bit lane_up [LANES];
+  bit core_ready;
+  bit core_in_reset;
+  bit core_waiting_init;
+  int cycles_since_rise;
+
+  // Core reset history for the NOT_READY rule
+  real core_fall_time [$];
+  real core_ready_time [$];
+
+  function automatic result_t seen_result(int lane);
+    result_t result;
+    result.hit = res_hit[lane];
+    result.ports = res_ports[lane];
+    result.key = res_class[lane];
+    result.flags = res_flags[lane];
+    return result;
+  endfunction
+
+  // Judge one delivered result with the model
+  function automatic void judge_result(int lane, lookup_t lookup, result_t seen);
+    string problem;
+    problem = model.judge(lane, lookup, seen, core_cycle);
+    if (problem != "") begin
+      fail(problem);
+    end
+  endfunction
+
+  function automatic void flush_lanes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      inflight[lane].delete();
+      result_held[lane] = 0;
+      delivered_count[lane] = accepted_count[lane];
+      lane_up[lane] = 0;
+    end
+  endfunction
+
+  // Core-side driver and monitor
+
+  function automatic void drive_lane(int lane);
+    header_t header;
+    if (!header_presenting[lane] && header_queue[lane].size() > 0
+        && $urandom_range(99) < valid_percent[lane]) begin
+      header_current[lane] = header_queue[lane].pop_front();
+      header_presenting[lane] = 1;
+    end
+    if (header_presenting[lane]) begin
+      header = header_current[lane].header;
+    end else begin
+      header = model.random_header();
+    end
+    hdr_valid[lane] = header_presenting[lane];
+    hdr_src_ip[lane] = header.value[0];
+    hdr_dst_ip[lane] = header.value[1];
+    hdr_src_port[lane] = header.value[2][15:0];
+    hdr_dst_port[lane] = header.value[3][15:0];
+    hdr_vlan[lane] = header.value[4][15:0];
+    hdr_ethertype[lane] = header.value[5][15:0];
+    hdr_proto_dscp[lane] = header.value[6][15:0];
+    hdr_inport_tcp[lane] = header.value[7][15:0];
+    hdr_flags[lane] = header.flags;
+    hdr_len[lane] = header.len;
+    res_ready[lane] = !ready_hold[lane] && ($urandom_range(99) < ready_percent[lane]);
+  endfunction
+
+  function automatic void monitor_core_state();
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        core_ready = 0;
+        core_waiting_init = 0;
+      end
+      if (core_low_edges == CORE_RESET_GRACE) begin
+        flush_lanes();
+        model.shadow_clear();
+        model.counters_clear();
+      end
+    end else if (core_in_reset) begin
+      core_in_reset = 0;
+      core_waiting_init = 1;
+      cycles_since_rise = 0;
+      if (core_low_edges < CORE_RESET_GRACE) begin
+        flush_lanes();
+        model.shadow_clear();
+        model.counters_clear();
+      end
+    end else if (core_waiting_init) begin
+      cycles_since_rise++;
+    end
+  endfunction
+
+  function automatic void monitor_lane(int lane);
+    result_t seen;
+    lookup_t lookup;
+    bit in_reset;
+    in_reset = !rst_n && core_low_edges >= CORE_RESET_GRACE;
+
+    // Ready is a register and never follows valid
+    if (hdr_ready[lane] !== ready_before[lane]) begin
+      fail($sformatf("lane %0d hdr_ready changed with hdr_valid", lane));
+    end
+
+    // Ports in reset and after it
+    if (in_reset && hdr_ready[lane]) begin
+      fail($sformatf("lane %0d hdr_ready high in core reset", lane));
+    end
+    if (in_reset && res_valid[lane]) begin
+      fail($sformatf("lane %0d res_valid high in core reset", lane));
+    end
+    if (rst_n && core_waiting_init && !lane_up[lane]) begin
+      if (hdr_ready[lane]) begin
+        lane_up[lane] = 1;
+        if (cycles_since_rise > INIT_LIMIT_CYCLES) begin
+          fail($sformatf("lane %0d hdr_ready rose %0d cycles after reset", lane, cycles_since_rise));
+        end
+      end else if (cycles_since_rise == INIT_LIMIT_CYCLES + 1) begin
+        fail($sformatf("lane %0d hdr_ready still low %0d cycles after reset", lane, INIT_LIMIT_CYCLES));
+      end
+    end
+
+    // Result link
+    seen = seen_result(lane);
+    if (res_valid[lane]) begin
+      if (result_held[lane] && rst_n && seen !== held_result[lane]) begin
+        fail($sformatf("lane %0d result changed while held: %s, was %s", lane, result_text(seen),
+                       result_text(held_result[lane])));
+      end
+      if (inflight[lane].size() == 0) begin
+        if (!in_reset) begin
+          fail($sformatf("lane %0d result offered with no header outstanding: %s", lane, result_text(seen)));
+        end
+      end else if (res_ready[lane]) begin
+        lookup = inflight[lane].pop_front();
+        delivered_count[lane]++;
+        last_latency[lane] = int'(core_cycle - lookup.accept_cycle);
+        if (check_latency && last_latency[lane] > max_latency) begin
+          max_latency = last_latency[lane];
+        end
+        judge_result(lane, lookup, seen);
+      end
+      result_held[lane] = !res_ready[lane];
+      held_result[lane] = seen;
+    end else begin
+      if (result_held[lane] && rst_n) begin
+        fail($sformatf("lane %0d res_valid fell before the transfer", lane));
+      end
+      result_held[lane] = 0;
+    end
+
+    // Header link
+    if (hdr_valid[lane] && hdr_ready[lane]) begin
+      lookup.header = header_current[lane].header;
+      lookup.accept_cycle = core_cycle;
+      lookup.version_low = model.version_done;
+      lookup.has_file = header_current[lane].has_file;
+      lookup.file_result = header_current[lane].file_result;
+      inflight[lane].push_back(lookup);
+      accepted_count[lane]++;
+      header_presenting[lane] = 0;
+    end
+    if (accepted_count[lane] - delivered_count[lane] > OUTSTANDING_LIMIT) begin
+      fail($sformatf("lane %0d holds %0d headers without results", lane,
+                     accepted_count[lane] - delivered_count[lane]));
+    end
+  endfunction
+
+  initial begin : core_loop
+    forever begin
+      @(negedge clk);
+      core_cycle++;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_before[lane] = hdr_ready[lane];
+        drive_lane(lane);
+      end
+      #(1ps);
+      monitor_core_state();
+      for (int lane = 0; lane < LANES; lane++) begin
+        monitor_lane(lane);
+      end
+      if (core_waiting_init && lane_up[0] && lane_up[1] && lane_up[2] && lane_up[3]) begin
+        core_waiting_init = 0;
+        core_ready = 1;
+        if (core_ready_time.size() > 0) begin
+          core_ready_time[core_ready_time.size() - 1] = $realtime;
+        end
+      end
+    end
+  end
+
+  // Traffic
+
+  logic [63:0] key_pool [$];
+  bit traffic_on [LANES];
+  int rule_percent;
+  int focus_percent;
+  logic [63:0] focus_key;
+  int focus_code;
+
+  function automatic pending_t traffic_header(int lane);
+    pending_t entry;
+    int draw;
+    draw = $urandom_range(99);
+    entry.has_file = 0;
+    if (draw < focus_percent) begin
+      entry.header = model.header_for_key(lane, focus_key);
+    end else if (draw < focus_percent + rule_percent && key_pool.size() > 0) begin
+      entry.header = model.header_for_key(lane, key_pool[$urandom_range(key_pool.size() - 1)]);
+    end else begin
+      entry.header = model.random_header();
+    end
+    return entry;
+  endfunction
+
+  initial begin : traffic_loop
+    forever begin
+      @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (traffic_on[lane] && header_queue[lane].size() < 4) begin
+          header_queue[lane].push_back(traffic_header(lane));
+        end
+      end
+    end
+  end
+
+  function automatic void traffic_start(int percent_valid, int percent_ready);
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic_on[lane] = 1;
+      valid_percent[lane] = percent_valid;
+      ready_percent[lane] = percent_ready;
+    end
+  endfunction
+
+  function automatic void collect_key_pool();
+    key_pool.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (model.shadow_row[bank][row] != '0) begin
+          key_pool.push_back(model.shadow_row[bank][row][63:0]);
+        end
+      end
+    end
+  endfunction
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (header_queue[lane].size() > 0 || header_presenting[lane] || inflight[lane].size() > 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Stop traffic and wait for every result, then let the counter queues drain
+  task automatic lanes_drain(int limit_cycles = 20000);
+    int waited;
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic_on[lane] = 0;
+      ready_hold[lane] = 0;
+      ready_percent[lane] = (ready_percent[lane] < 20) ? 100 : ready_percent[lane];
+      valid_percent[lane] = (valid_percent[lane] < 20) ? 100 : valid_percent[lane];
+    end
+    waited = 0;
+    while (!lanes_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("lanes still busy after %0d cycles (outstanding %0d %0d %0d %0d)", limit_cycles,
+                       inflight[0].size(), inflight[1].size(), inflight[2].size(), inflight[3].size()));
+        return;
+      end
+    end
+    wait_cycles(64);
+  endtask
+
+  task automatic wait_core_up(int limit_cycles = 1000);
+    int waited;
+    waited = 0;
+    while (!core_ready) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail("core did not come out of reset");
+        return;
+      end
+    end
+  endtask
+
+  // Ring requests and their model
+
+  typedef struct {
+    logic [63:0] flit;
+    bit header;
+    int request;
+    bit forward;
+  } flit_t;
+
+  request_t requests [int];
+  int next_request;
+  logic [3:0] next_seq;
+  int open_requests;
+  flit_t ring_queue [$];
+  int post_queue [$];
+  logic [127:0] post_forward [$];
+  flit_t ring_current;
+  bit ring_presenting;
+  int outstanding [$];
+  logic [127:0] forward_expect [$];
+  logic [63:0] forward_header;
+  int stop_pending;
+  int stop_buffered;
+  bit out_have_header;
+  logic [63:0] out_header;
+  bit out_held;
+  logic [63:0] out_held_flit;
+  int ring_valid_percent;
+  bit trace_ring;
+  int ring_ready_percent;
+  longint replies_seen;
+  longint forwards_seen;
+
+  // Posting only queues the request; the ring loop models it in order
+  function automatic int ring_post(logic [3:0] op, logic [31:0] addr, logic [63:0] data, int expect_kind,
+                                   logic [7:0] src = BENCH_STOP);
+    request_t request;
+    int id;
+    id = next_request;
+    next_request++;
+    request = '{default: '0};
+    request.dst = STOP_ID;
+    request.src = src;
+    request.op = op;
+    request.seq = next_seq;
+    next_seq++;
+    request.addr = addr;
+    request.data = data;
+    request.expect_kind = expect_kind;
+    requests[id] = request;
+    open_requests++;
+    post_queue.push_back(id);
+    return id;
+  endfunction
+
+  function automatic void ring_post_forward(logic [63:0] header, logic [63:0] data);
+    post_queue.push_back(-1);
+    post_forward.push_back({header, data});
+  endfunction
+
+  // Model every posted request and turn it into flits, in posting order
+  function automatic void ring_model_posted();
+    request_t request;
+    flit_t flit;
+    logic [127:0] message;
+    int id;
+    while (post_queue.size() > 0) begin
+      id = post_queue.pop_front();
+      if (id < 0) begin
+        message = post_forward.pop_front();
+        flit.flit = message[127:64];
+        flit.header = 1;
+        flit.request = -1;
+        flit.forward = 1;
+        ring_queue.push_back(flit);
+        flit.flit = message[63:0];
+        flit.header = 0;
+        ring_queue.push_back(flit);
+        continue;
+      end
+      request = requests[id];
+      if (request.expect_kind == EXP_MODEL) begin
+        model.request_model(request);
+        requests[id].exp_status = request.exp_status;
+        requests[id].exp_data = request.exp_data;
+        requests[id].version = request.version;
+        requests[id].is_counter = request.is_counter;
+        requests[id].code = request.code;
+      end
+      flit.flit = ring_header(STOP_ID, request.src, request.op, request.seq, 8'h00, request.addr);
+      flit.header = 1;
+      flit.request = id;
+      flit.forward = 0;
+      ring_queue.push_back(flit);
+      flit.flit = request.data;
+      flit.header = 0;
+      ring_queue.push_back(flit);
+    end
+  endfunction
+
+  task automatic ring_wait(int id, output logic [7:0] status, output logic [63:0] data);
+    real deadline;
+    deadline = $realtime + 20000.0;
+    while (!requests[id].done) begin
+      @(negedge ring_clk);
+      if ($realtime > deadline) begin
+        fail($sformatf("no reply to request %0d (address %08h)", id, requests[id].addr));
+        break;
+      end
+    end
+    status = requests[id].status;
+    data = requests[id].reply_data;
+  endtask
+
+  task automatic ring_do(logic [3:0] op, logic [31:0] addr, logic [63:0] data, int expect_kind,
+                         output logic [7:0] status, output logic [63:0] reply);
+    int id;
+    id = ring_post(op, addr, data, expect_kind);
+    ring_wait(id, status, reply);
+  endtask
+
+  task automatic ring_drain(real limit_ns = 0.0);
+    real deadline;
+    if (limit_ns == 0.0) begin
+      limit_ns = 20000.0 + 400.0 * real'(open_requests);
+    end
+    deadline = $realtime + limit_ns;
+    while (open_requests > 0 || post_queue.size() > 0 || ring_queue.size() > 0 || ring_presenting) begin
+      @(negedge ring_clk);
+      if ($realtime > deadline) begin
+        fail($sformatf("ring still busy: %0d requests open, %0d flits queued", open_requests, ring_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // NOT_READY is due when the core was in reset or initializing as the request arrived
+  function automatic bit core_down_at(real when);
+    for (int i = 0; i < core_fall_time.size(); i++) begin
+      if (when >= core_fall_time[i] + SYNC_MARGIN_NS && when < core_ready_time[i]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit core_edge_near(real when, real reply_time);
+    for (int i = 0; i < core_fall_time.size(); i++) begin
+      if (when >= core_fall_time[i] && when < core_fall_time[i] + SYNC_MARGIN_NS) begin
+        return 1;
+      end
+      if (when < core_fall_time[i] && core_fall_time[i] <= reply_time) begin
+        return 1;
+      end
+      if (when >= core_ready_time[i] && when < core_ready_time[i] + SYNC_MARGIN_NS) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void judge_counter(int id, logic [63:0] data);
+    longint low_packets;
+    longint low_bytes;
+    longint high_packets;
+    longint high_bytes;
+    longint packets;
+    longint bytes;
+    int code;
+    int codes [$];
+    code = requests[id].code;
+    low_packets = model.sure_packets[code];
+    low_bytes = model.sure_bytes[code];
+    for (int i = model.count_log.size() - 1; i >= 0; i--) begin
+      if (model.count_log[i].cycle < requests[id].accept_cycle - COUNTER_LAG) begin
+        break;
+      end
+      if (model.count_log[i].code == code) begin
+        low_packets -= 1;
+        low_bytes -= model.count_log[i].len;
+      end
+    end
+    high_packets = model.maybe_packets[code];
+    high_bytes = model.maybe_bytes[code];
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (inflight[lane][i]) begin
+        codes.delete();
+        model.lookup_codes(lane, inflight[lane][i], codes);
+        foreach (codes[j]) begin
+          if (codes[j] == code) begin
+            high_packets += 1;
+            high_bytes += inflight[lane][i].header.len;
+          end
+        end
+      end
+    end
+    packets = model.cleared_packets[code] + longint'(data[25:0]);
+    bytes = model.cleared_bytes[code] + longint'(data[63:26]);
+    if (packets < low_packets || packets > high_packets || bytes < low_bytes || bytes > high_bytes) begin
+      fail($sformatf("counter bank %0d row %0d reads %0d packets %0d bytes (after %0d, %0d cleared), expected %0d..%0d packets %0d..%0d bytes",
+                     code / ROWS, code % ROWS, data[25:0], data[63:26], model.cleared_packets[code], model.cleared_bytes[code],
+                     low_packets, high_packets, low_bytes, high_bytes));
+    end
+    if (packets < model.seen_packets[code] || bytes < model.seen_bytes[code]) begin
+      fail($sformatf("counter bank %0d row %0d went back to %0d packets from %0d", code / ROWS, code % ROWS,
+                     packets, model.seen_packets[code]));
+    end
+    model.seen_packets[code] = packets;
+    model.seen_bytes[code] = bytes;
+    if (requests[id].op == OP_READ_CLEAR) begin
+      model.cleared_packets[code] = packets;
+      model.cleared_bytes[code] = bytes;
+    end
+  endfunction
+
+  function automatic void judge_reply(logic [63:0] header, logic [63:0] data);
+    int id;
+    int kind;
+    logic [7:0] status;
+    if (outstanding.size() == 0) begin
+      fail($sformatf("reply %016h %016h with no request outstanding", header, data));
+      return;
+    end
+    id = outstanding.pop_front();
+    status = header[39:32];
+    replies_seen++;
+    if (header[63:56] !== requests[id].src || header[47:44] !== requests[id].op + 4'd8
+        || header[43:40] !== requests[id].seq || header[31:0] !== requests[id].addr) begin
+      fail($sformatf("reply header %016h does not answer request op %0d seq %0d address %08h from stop %02h",
+                     header, requests[id].op, requests[id].seq, requests[id].addr, requests[id].src));
+    end
+    if (!((requests[id].op == OP_READ || requests[id].op == OP_READ_CLEAR) && status == ST_OK) && data !== '0) begin
+      fail($sformatf("reply to address %08h with status %0d carries data %016h", requests[id].addr, status, data));
+    end
+    if (status > ST_BAD_SEQUENCE) begin
+      fail($sformatf("reply to address %08h has status %0d", requests[id].addr, status));
+    end
+
+    // Reset rule, before any model expectation
+    if (status == ST_NOT_READY) begin
+      if (!core_down_at(requests[id].accept_time) && !core_edge_near(requests[id].accept_time, $realtime)) begin
+        fail($sformatf("NOT_READY to address %08h while the core was up", requests[id].addr));
+      end
+    end else if (core_down_at(requests[id].accept_time)) begin
+      fail($sformatf("status %0d to address %08h taken while the core was in reset or initializing",
+                     status, requests[id].addr));
+    end
+
+    kind = requests[id].expect_kind;
+    case (kind)
+      EXP_MODEL: begin
+        if (status !== requests[id].exp_status) begin
+          fail($sformatf("request op %0d address %08h: status %0d, expected %0d", requests[id].op,
+                         requests[id].addr, status, requests[id].exp_status));
+        end else if (status == ST_OK && requests[id].is_counter) begin
+          judge_counter(id, data);
+        end else if (status == ST_OK && requests[id].op != OP_WRITE && data !== requests[id].exp_data) begin
+          fail($sformatf("read of address %08h gives %016h, expected %016h", requests[id].addr, data,
+                         requests[id].exp_data));
+        end
+        if (status == ST_OK && requests[id].version > model.version_done) begin
+          model.version_done = requests[id].version;
+        end
+      end
+      EXP_NOT_READY: begin
+        if (status !== ST_NOT_READY) begin
+          fail($sformatf("request to address %08h: status %0d, expected NOT_READY", requests[id].addr, status));
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (requests[id].check_value && status == ST_OK && data !== requests[id].value) begin
+      fail($sformatf("read of address %08h gives %016h, reference model gives %016h", requests[id].addr, data,
+                     requests[id].value));
+    end
+    requests[id].done = 1;
+    requests[id].status = status;
+    requests[id].reply_data = data;
+    open_requests--;
+  endfunction
+
+  function automatic void judge_out_message(logic [63:0] header, logic [63:0] data);
+    logic [127:0] expected;
+    if (header[55:48] == STOP_ID) begin
+      judge_reply(header, data);
+      if (stop_pending > 0) begin
+        stop_pending--;
+      end
+      stop_buffered = 0;
+      return;
+    end
+    forwards_seen++;
+    if (forward_expect.size() == 0) begin
+      fail($sformatf("message %016h %016h on ring_out was never sent", header, data));
+      return;
+    end
+    expected = forward_expect.pop_front();
+    if ({header, data} !== expected) begin
+      fail($sformatf("forwarded message %016h %016h, expected %016h %016h", header, data, expected[127:64],
+                     expected[63:0]));
+    end
+  endfunction
+
+  function automatic void ring_accept(flit_t flit);
+    // Count what the stop takes from a second request on, while the first is in progress
+    if (stop_buffered > 0 || (stop_pending > 0 && flit.header && !flit.forward)) begin
+      stop_buffered++;
+      if (stop_buffered > 2) begin
+        fail($sformatf("stop took %0d flits from a second request on before the first reply started to leave", stop_buffered));
+      end
+    end
+    if (flit.forward) begin
+      if (flit.header) begin
+        forward_header = flit.flit;
+      end else begin
+        forward_expect.push_back({forward_header, flit.flit});
+      end
+      return;
+    end
+    if (flit.header) begin
+      outstanding.push_back(flit.request);
+      return;
+    end
+    requests[flit.request].accepted = 1;
+    requests[flit.request].accept_time = $realtime;
+    requests[flit.request].accept_cycle = core_cycle;
+    if (requests[flit.request].version > model.version_accepted) begin
+      model.version_accepted = requests[flit.request].version;
+    end
+    stop_pending++;
+  endfunction
+
+  // Everything the ring held is gone after a ring reset
+  function automatic void ring_forget();
+    while (outstanding.size() > 0) begin
+      int id;
+      id = outstanding.pop_front();
+      requests[id].done = 1;
+      requests[id].status = ST_DROPPED;
+      open_requests--;
+    end
+    foreach (ring_queue[i]) begin
+      if (ring_queue[i].header && !ring_queue[i].forward) begin
+        requests[ring_queue[i].request].done = 1;
+        requests[ring_queue[i].request].status = ST_DROPPED;
+        open_requests--;
+      end
+    end
+    foreach (post_queue[i]) begin
+      if (post_queue[i] >= 0) begin
+        requests[post_queue[i]].done = 1;
+        requests[post_queue[i]].status = ST_DROPPED;
+        open_requests--;
+      end
+    end
+    post_queue.delete();
+    post_forward.delete();
+    ring_queue.delete();
+    ring_presenting = 0;
+    forward_expect.delete();
+    stop_pending = 0;
+    stop_buffered = 0;
+    out_have_header = 0;
+    out_held = 0;
+  endfunction
+
+  initial begin : ring_loop
+    bit in_reset;
+    forever begin
+      @(negedge ring_clk);
+      ring_cycle++;
+      in_reset = !ring_rst_n;
+      ring_model_posted();
+
+      // Drive
+      if (in_reset) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_header(8'h33, 8'h44, OP_READ, 4'h0, 8'h00, 32'h0);
+      end else begin
+        if (!ring_presenting && ring_queue.size() > 0 && $urandom_range(99) < ring_valid_percent) begin
+          ring_current = ring_queue.pop_front();
+          ring_presenting = 1;
+        end
+        ring_in_valid = ring_presenting;
+        ring_in_data = ring_presenting ? ring_current.flit : {$urandom(), $urandom()};
+      end
+      ring_out_ready = ($urandom_range(99) < ring_ready_percent);
+      #(1ps);
+
+      // Ports in reset
+      if (in_reset && ring_low_edges >= RING_RESET_GRACE) begin
+        if (ring_in_ready) begin
+          fail("ring_in_ready high in ring reset");
+        end
+        if (ring_out_valid) begin
+          fail("ring_out_valid high in ring reset");
+        end
+      end
+
+      // Incoming flit
+      if (trace_ring && ring_in_valid && ring_in_ready) begin
+        note($sformatf("ring_in  %016h", ring_in_data));
+      end
+      if (trace_ring && ring_out_valid && ring_out_ready) begin
+        note($sformatf("ring_out %016h", ring_out_data));
+      end
+      // Outgoing flit
+      if (ring_out_valid) begin
+        if (out_held && !in_reset && ring_out_data !== out_held_flit) begin
+          fail($sformatf("ring_out_data changed while held: %016h, was %016h", ring_out_data, out_held_flit));
+        end
+        if (ring_out_ready && !in_reset) begin
+          if (!out_have_header) begin
+            out_header = ring_out_data;
+            out_have_header = 1;
+            // A reply that starts to leave frees the stop for the next request
+            if (ring_out_data[55:48] == STOP_ID) begin
+              stop_buffered = 0;
+            end
+          end else begin
+            out_have_header = 0;
+            judge_out_message(out_header, ring_out_data);
+          end
+        end
+        out_held = !ring_out_ready;
+        out_held_flit = ring_out_data;
+      end else begin
+        if (out_held && !in_reset) begin
+          fail("ring_out_valid fell before the transfer");
+        end
+        out_held = 0;
+      end
+
+      // Incoming flit, after the outgoing one, since a reply that leaves at this edge frees the stop
+      if (!in_reset && ring_in_valid && ring_in_ready) begin
+        ring_accept(ring_current);
+        ring_presenting = 0;
+      end
+    end
+  end
+
+  // Resets
+
+  // Assert the core reset at an arbitrary point between clock edges
+  task automatic core_reset_pulse(real length_ns);
+    #($urandom_range(0, 700) * 1ps);
+    rst_n = 1'b0;
+    core_fall_time.push_back($realtime);
+    core_ready_time.push_back(1.0e30);
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Release the ring reset just before a falling ring edge, so that a request
+  // posted on return meets the first rising edge after the reset
+  task automatic ring_reset_pulse(real length_ns);
+    real rise_at;
+    real fall_at;
+    @(posedge ring_clk);
+    rise_at = $realtime + RING_PERIOD_NS * real'(int'((length_ns + 1.0) / RING_PERIOD_NS) + 1)
+              + 0.1 + 0.001 * real'($urandom_range(0, 1700));
+    fall_at = rise_at - length_ns;
+    #(fall_at - $realtime);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+    ring_forget();
+  endtask
+
+  task automatic both_reset_pulse(real length_ns, real ring_delay_ns);
+    fork
+      core_reset_pulse(length_ns);
+      begin
+        #(ring_delay_ns);
+        ring_reset_pulse(length_ns);
+      end
+    join
+  endtask
+
+  // Poll STATUS until INIT_DONE reads back
+  task automatic wait_status_ready(real limit_ns = 3000.0);
+    real deadline;
+    logic [7:0] status;
+    logic [63:0] data;
+    deadline = $realtime + limit_ns;
+    forever begin
+      ring_do(OP_READ, 32'h0000_0001, '0, EXP_ANY, status, data);
+      if (status == ST_OK) begin
+        if (data !== 64'd1) begin
+          fail($sformatf("STATUS reads %016h", data));
+        end
+        return;
+      end
+      if (status != ST_NOT_READY) begin
+        fail($sformatf("STATUS read gives status %0d", status));
+        return;
+      end
+      if ($realtime > deadline) begin
+        fail("STATUS never showed INIT_DONE");
+        return;
+      end
+    end
+  endtask
+
+  // Case files
+
+  logic [95:0] load_image [CASE_DEPTH];
+  logic [191:0] header_image [CASE_DEPTH];
+  logic [127:0] result_image [CASE_DEPTH];
+
+  function automatic int read_load(string path);
+    for (int i = 0; i < CASE_DEPTH; i++) begin
+      load_image[i] = '0;
+    end
+    $readmemh(path, load_image);
+    if (load_image[0] == '0 || load_image[0] >= CASE_DEPTH) begin
+      fail($sformatf("case file %s is missing or empty", path));
+      return 0;
+    end
+    return int'(load_image[0]);
+  endfunction
+
+  function automatic int read_headers(string header_path, string result_path);
+    for (int i = 0; i < CASE_DEPTH; i++) begin
+      header_image[i] = '0;
+      result_image[i] = '0;
+    end
+    $readmemh(header_path, header_image);
+    $readmemh(result_path, result_image);
+    if (header_image[0] == '0 || header_image[0] >= CASE_DEPTH || header_image[0] != 192'(result_image[0])) begin
+      fail($sformatf("case files %s and %s are missing or do not match", header_path, result_path));
+      return 0;
+    end
+    return int'(header_image[0]);
+  endfunction
+
+  task automatic load_tables(string path);
+    int count;
+    int id;
+    count = read_load(path);
+    for (int i = 1; i <= count; i++) begin
+      id = ring_post(OP_WRITE, load_image[i][95:64], load_image[i][63:0], EXP_MODEL);
+    end
+    ring_drain();
+    collect_key_pool();
+    note($sformatf("%0d table writes from %s, %0d rows", count, path, key_pool.size()));
+  endtask
+
+  // The package hash against vectors from the reference model
+  task automatic check_hash_vectors();
+    int count;
+    logic [15:0] hash_a;
+    logic [15:0] hash_b;
+    count = read_load("tests/cases/hash.hex");
+    for (int i = 1; i <= count; i++) begin
+      hash_a = key_crc(load_image[i][63:0], HASH_A_POLY);
+      hash_b = key_crc(load_image[i][63:0], HASH_B_POLY);
+      if (hash_a !== load_image[i][79:64] || hash_b !== load_image[i][95:80]) begin
+        fail($sformatf("hash of %016h is %04h %04h, reference model gives %04h %04h", load_image[i][63:0], hash_a,
+                       hash_b, load_image[i][79:64], load_image[i][95:80]));
+      end
+    end
+    note($sformatf("%0d hash vectors agree with the reference model", count));
+  endtask
+
+  // Read every counter that has been counted into, and a few others
+  task automatic read_counters(int extra = 8);
+    int id;
+    int posted;
+    posted = 0;
+    for (int code = 0; code < BANKS * ROWS; code++) begin
+      if (model.maybe_packets[code] != model.cleared_packets[code] || model.seen_packets[code] != 0) begin
+        id = ring_post(OP_READ, counter_address(code / ROWS, code % ROWS), '0, EXP_MODEL);
+        posted++;
+      end
+    end
+    for (int i = 0; i < extra; i++) begin
+      id = ring_post(OP_READ, counter_address($urandom_range(BANKS - 1), $urandom_range(ROWS - 1)), '0, EXP_MODEL);
+    end
+    ring_drain();
+    note($sformatf("%0d counters read", posted + extra));
+  endtask
+
+  task automatic setup_small();
+    load_tables("tests/cases/small_load.hex");
+  endtask
+
+  // Runs
+
+  // Sustained rate on random keys, all lanes loaded, result links ready
+  task automatic test_workload();
+    int count;
+    int repeats;
+    longint window_start;
+    longint window_end;
+    longint start_count [LANES];
+    longint end_count [LANES];
+    real slowest;
+    real rate;
+    pending_t entry;
+    int id;
+    repeats = 16;
+    setup_small();
+    check_hash_vectors();
+    for (int lane = 0; lane < LANES; lane++) begin
+      count = read_headers($sformatf("tests/cases/workload_hdr%0d.hex", lane),
+                           $sformatf("tests/cases/workload_res%0d.hex", lane));
+      for (int round = 0; round < repeats; round++) begin
+        for (int i = 1; i <= count; i++) begin
+          entry.header = unpack_header(header_image[i]);
+          entry.has_file = 1;
+          entry.file_result = unpack_result(result_image[i]);
+          header_queue[lane].push_back(entry);
+        end
+      end
+      valid_percent[lane] = 100;
+      ready_percent[lane] = 100;
+    end
+    note($sformatf("%0d headers queued on each lane", header_queue[0].size()));
+
+    // Measure between the first 128 results of every lane and the end of the supply
+    while (delivered_count[0] < 128 || delivered_count[1] < 128 || delivered_count[2] < 128
+           || delivered_count[3] < 128) begin
+      @(negedge clk);
+    end
+    window_start = core_cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_count[lane] = delivered_count[lane];
+    end
+    while (header_queue[0].size() > 0 && header_queue[1].size() > 0 && header_queue[2].size() > 0
+           && header_queue[3].size() > 0) begin
+      @(negedge clk);
+      if ((core_cycle - window_start) % 1000 == 0) begin
+        note($sformatf("%0d results on lane 0", delivered_count[0]));
+      end
+    end
+    window_end = core_cycle;
+    slowest = 1.0e9;
+    for (int lane = 0; lane < LANES; lane++) begin
+      end_count[lane] = delivered_count[lane];
+      rate = real'(end_count[lane] - start_count[lane]) / real'(window_end - window_start);
+      note($sformatf("lane %0d: %0d results in %0d cycles, %0.3f a cycle", lane, end_count[lane] - start_count[lane],
+                     window_end - window_start, rate));
+      if (rate < slowest) begin
+        slowest = rate;
+      end
+    end
+    $display("FIGURE lane_mlps %0d", int'($floor(slowest * 1000.0 / period_ns)));
+    if (slowest < 0.5) begin
+      fail($sformatf("slowest lane completes %0.3f lookups a cycle, below one every two cycles", slowest));
+    end
+    lanes_drain();
+
+    // Counters against the reference model and the bench's own count
+    count = read_load("tests/cases/workload_ctr.hex");
+    for (int i = 1; i <= count; i++) begin
+      id = ring_post(OP_READ, counter_address(int'(load_image[i][75:72]), int'(load_image[i][71:64])), '0, EXP_MODEL);
+      requests[id].check_value = 1;
+      requests[id].value = load_image[i][63:0];
+    end
+    ring_drain();
+    note($sformatf("%0d counters read", count));
+  endtask
+
+  // Rich tables on one lane, one header at a time, for the latency figure
+  task automatic test_latency();
+    int count;
+    int lane;
+    pending_t entry;
+    int waited;
+    int id;
+    load_tables("tests/cases/rich_load.hex");
+    check_hash_vectors();
+    count = read_headers("tests/cases/rich_hdr.hex", "tests/cases/rich_res.hex");
+    check_latency = 1;
+    max_latency = 0;
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      valid_percent[lane_index] = 100;
+      ready_percent[lane_index] = 100;
+    end
+    for (int i = 1; i <= count; i++) begin
+      lane = int'(header_image[i][191:190]);
+      entry.header = unpack_header(header_image[i]);
+      entry.has_file = 1;
+      entry.file_result = unpack_result(result_image[i]);
+      wait_cycles(3);
+      header_queue[lane].push_back(entry);
+      waited = 0;
+      while (!lanes_idle()) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("no result on lane %0d after 200 cycles", lane));
+          break;
+        end
+      end
+      if (last_latency[lane] != LATENCY_CYCLES) begin
+        fail($sformatf("lane %0d latency %0d cycles without contention, specified %0d", lane, last_latency[lane],
+                       LATENCY_CYCLES));
+      end
+    end
+    check_latency = 0;
+    note($sformatf("%0d single lookups, longest latency %0d cycles", count, max_latency));
+    $display("FIGURE latency_cycles %0d", max_latency);
+
+    // Read back part of the tables and the counters
+    for (int field = 0; field < FIELDS; field++) begin
+      id = ring_post(OP_READ, key_address(1, field, 0, 0, field % NODE_KEYS), '0, EXP_MODEL);
+      id = ring_post(OP_READ, key_address(1, field, 1, 3, (field + 2) % NODE_KEYS), '0, EXP_MODEL);
+      id = ring_post(OP_READ, word_address(1, field, 3 * 8 + 4, field % 4), '0, EXP_MODEL);
+    end
+    ring_drain();
+    read_counters();
+  endtask
+
+  // Bursts, gaps and result back pressure
+  task automatic test_burst();
+    setup_small();
+    rule_percent = 60;
+
+    // Random gaps and random ready
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic_on[lane] = 1;
+      valid_percent[lane] = 50 + 15 * lane;
+      ready_percent[lane] = 40 + 20 * lane;
+    end
+    wait_cycles(1500);
+    note($sformatf("random gaps: %0d %0d %0d %0d results", delivered_count[0], delivered_count[1],
+                   delivered_count[2], delivered_count[3]));
+
+    // Hold two result links and see the lanes stop taking headers
+    for (int lane = 0; lane < LANES; lane++) begin
+      valid_percent[lane] = 100;
+      ready_percent[lane] = 100;
+    end
+    ready_hold[0] = 1;
+    ready_hold[2] = 1;
+    wait_cycles(150);
+    for (int lane = 0; lane < LANES; lane += 2) begin
+      if (hdr_ready[lane]) begin
+        fail($sformatf("lane %0d still takes headers after its result link was held for 150 cycles", lane));
+      end
+    end
+    note($sformatf("held lanes hold %0d and %0d headers", accepted_count[0] - delivered_count[0],
+                   accepted_count[2] - delivered_count[2]));
+    ready_hold[0] = 0;
+    ready_hold[2] = 0;
+    wait_cycles(300);
+
+    // Ready toggling every other cycle
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_percent[lane] = 50;
+    end
+    wait_cycles(600);
+    lanes_drain();
+
+    // One lane at a time, back to back
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_percent[lane] = 100;
+      for (int i = 0; i < 48; i++) begin
+        header_queue[lane].push_back(traffic_header(lane));
+      end
+      lanes_drain();
+    end
+    note($sformatf("bursts done: %0d %0d %0d %0d results", delivered_count[0], delivered_count[1],
+                   delivered_count[2], delivered_count[3]));
+    read_counters();
+  endtask
+
+  // First rule whose other candidate row is empty
+  function automatic int movable_rule(output int bank_from, output int row_from, output int bank_to,
+                                      output int row_to, input int skip);
+    logic [63:0] key;
+    logic [15:0] hash_a;
+    logic [15:0] hash_b;
+    int bank_a;
+    int bank_b;
+    int row_a;
+    int row_b;
+    int found;
+    found = 0;
+    for (int i = 0; i < key_pool.size(); i++) begin
+      key = key_pool[i];
+      hash_a = key_crc(key, HASH_A_POLY);
+      hash_b = key_crc(key, HASH_B_POLY);
+      bank_a = 2 * int'(hash_a[2:0]);
+      bank_b = 2 * int'(hash_b[2:0]) + 1;
+      row_a = int'(hash_a[10:3]);
+      row_b = int'(hash_b[10:3]);
+      if (model.shadow_row[bank_a][row_a][121] && model.shadow_row[bank_a][row_a][120] && model.shadow_row[bank_a][row_a][63:0] == key
+          && model.shadow_row[bank_b][row_b] == '0) begin
+        if (found == skip) begin
+          bank_from = bank_a;
+          row_from = row_a;
+          bank_to = bank_b;
+          row_to = row_b;
+          return i;
+        end
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic write_row(int bank, int row, logic [127:0] value);
+    int id;
+    id = ring_post(OP_WRITE, row_address(bank, row, 0), value[63:0], EXP_MODEL);
+    id = ring_post(OP_WRITE, row_address(bank, row, 1), value[127:64], EXP_MODEL);
+    ring_drain();
+  endtask
+
+  // Counter reads and clears against updates of the same row
+  task automatic test_counters();
+    int rule;
+    int bank_from;
+    int row_from;
+    int bank_to;
+    int row_to;
+    int id;
+    int code;
+    logic [127:0] row_value;
+    logic [7:0] status;
+    logic [63:0] data;
+    setup_small();
+
+    // Sweep a header against a ring read or clear of its counter
+    rule = movable_rule(bank_from, row_from, bank_to, row_to, 1);
+    if (rule < 0) begin
+      fail("small tables hold no rule to count");
+      return;
+    end
+    focus_key = key_pool[rule];
+    code = bank_from * ROWS + int'(model.shadow_row[bank_from][row_from][119:112]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      valid_percent[lane] = 100;
+      ready_percent[lane] = 100;
+    end
+    for (int offset = 0; offset < 32; offset++) begin
+      id = ring_post((offset % 2 == 0) ? OP_READ_CLEAR : OP_READ, counter_address(code / ROWS, code % ROWS), '0,
+                     EXP_MODEL);
+      while (!requests[id].accepted) begin
+        @(negedge clk);
+      end
+      wait_cycles(offset);
+      for (int i = 0; i < 3; i++) begin
+        header_queue[offset % LANES].push_back(traffic_header(0));
+        header_queue[offset % LANES].push_back('{header: model.header_for_key(offset % LANES, focus_key), has_file: 0,
+                                                  file_result: '0});
+      end
+      header_queue[(offset + 1) % LANES].push_back('{header: model.header_for_key((offset + 1) % LANES, focus_key),
+                                                        has_file: 0, file_result: '0});
+      ring_wait(id, status, data);
+      lanes_drain();
+    end
+    id = ring_post(OP_READ, counter_address(code / ROWS, code % ROWS), '0, EXP_MODEL);
+    ring_drain();
+    note($sformatf("read and clear sweep over 32 offsets, counter bank %0d row %0d holds %0d packets in all",
+                   code / ROWS, code % ROWS, model.seen_packets[code]));
+
+    // Reads and clears of every rule's counter under random traffic
+    rule_percent = 70;
+    focus_percent = 0;
+    traffic_start(90, 90);
+    for (int i = 0; i < 40; i++) begin
+      int bank;
+      int row;
+      for (int tries = 0; tries < 64; tries++) begin
+        bank = $urandom_range(BANKS - 1);
+        row = $urandom_range(ROWS - 1);
+        if (model.shadow_row[bank][row][121]) begin
+          break;
+        end
+      end
+      id = ring_post((i % 3 == 0) ? OP_READ_CLEAR : OP_READ,
+                     counter_address(bank, int'(model.shadow_row[bank][row][119:112])), '0, EXP_MODEL);
+      ring_wait(id, status, data);
+    end
+    lanes_drain();
+    read_counters();
+    note("reads and clears under traffic done");
+
+    // Key valid in both candidates
+    for (int i = 0; i < key_pool.size(); i++) begin
+      logic [15:0] hash_a;
+      logic [15:0] hash_b;
+      hash_a = key_crc(key_pool[i], HASH_A_POLY);
+      hash_b = key_crc(key_pool[i], HASH_B_POLY);
+      if (model.shadow_row[2 * hash_a[2:0]][hash_a[10:3]][121] && model.shadow_row[2 * hash_b[2:0] + 1][hash_b[10:3]][121]
+          && model.shadow_row[2 * hash_a[2:0]][hash_a[10:3]][63:0] == key_pool[i]
+          && model.shadow_row[2 * hash_b[2:0] + 1][hash_b[10:3]][63:0] == key_pool[i]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int n = 0; n < 6; n++) begin
+            header_queue[lane].push_back('{header: model.header_for_key(lane, key_pool[i]), has_file: 0, file_result: '0});
+          end
+        end
+      end
+    end
+    lanes_drain();
+    read_counters();
+    note("keys in both candidates counted");
+
+    // Move a counted rule to its other candidate under traffic
+    rule = movable_rule(bank_from, row_from, bank_to, row_to, 0);
+    if (rule < 0) begin
+      fail("small tables hold no movable rule");
+      return;
+    end
+    focus_key = key_pool[rule];
+    focus_percent = 50;
+    rule_percent = 30;
+    row_value = model.shadow_row[bank_from][row_from];
+    row_value[119:112] = 8'(int'(row_value[119:112]) ^ 8'h5A);
+    traffic_start(100, 100);
+    wait_cycles(200);
+    row_value[120] = 1'b0;
+    write_row(bank_to, row_to, row_value);
+    write_row(bank_from, row_from, '0);
+    row_value[120] = 1'b1;
+    write_row(bank_to, row_to, row_value);
+    wait_cycles(300);
+    focus_percent = 0;
+    lanes_drain();
+    read_counters();
+    note($sformatf("rule moved from bank %0d row %0d to bank %0d row %0d under traffic", bank_from, row_from,
+                   bank_to, row_to));
+  endtask
+
+  // Table writes while lookups run
+  task automatic test_table_writes();
+    int lane;
+    int field;
+    int id;
+    logic [255:0] word;
+    logic [127:0] row_value;
+    int bank;
+    int row;
+    setup_small();
+    rule_percent = 60;
+    traffic_start(100, 85);
+    wait_cycles(200);
+    for (int round = 0; round < 8; round++) begin
+      // New level-three word on one field of one lane
+      lane = round % LANES;
+      field = $urandom_range(FIELDS - 1);
+      word = model.shadow_word[lane][field][ZERO_NODE];
+      for (int j = 0; j < FANOUT; j++) begin
+        word[192 + 8 * j +: 8] = 8'($urandom());
+      end
+      word[31:0] = word[31:0] ^ 32'h0000_0100;
+      for (int part = 0; part < 4; part++) begin
+        id = ring_post(OP_WRITE, word_address(lane, field, ZERO_NODE, part), word[64 * part +: 64], EXP_MODEL);
+      end
+      ring_drain();
+
+      // New ports and a flipped valid bit on rule rows
+      for (int n = 0; n < 2; n++) begin
+        collect_key_pool();
+        for (int tries = 0; tries < 64; tries++) begin
+          bank = $urandom_range(BANKS - 1);
+          row = $urandom_range(ROWS - 1);
+          if (model.shadow_row[bank][row] != '0) begin
+            break;
+          end
+        end
+        row_value = model.shadow_row[bank][row];
+        row_value[111:64] = {$urandom(), 16'($urandom())};
+        if (n == 1) begin
+          row_value[121] = !row_value[121];
+        end
+        write_row(bank, row, row_value);
+      end
+
+      // A level-one key that moves part of the field away from the loaded word
+      id = ring_post(OP_WRITE, key_address(lane, (field + 1) % FIELDS, 0, 0, 5),
+                     (round % 2 == 0) ? 32'hFFFF_F000 : 32'h0, EXP_MODEL);
+      ring_drain();
+      wait_cycles(100);
+      note($sformatf("round %0d of table writes done, %0d results", round, delivered_count[0]));
+    end
+
+    // Level-one and level-two keys back to zero
+    for (lane = 0; lane < LANES; lane++) begin
+      for (field = 0; field < FIELDS; field++) begin
+        if (model.shadow_one[lane][field][5] != 0) begin
+          id = ring_post(OP_WRITE, key_address(lane, field, 0, 0, 5), '0, EXP_MODEL);
+        end
+      end
+    end
+    ring_drain();
+    wait_cycles(200);
+    lanes_drain();
+    read_counters();
+  endtask
+
+  // Register map, address errors and staging
+  task automatic test_registers();
+    int id;
+    int lane;
+    logic [63:0] value;
+    logic [7:0] status;
+    logic [63:0] data;
+
+    // Identity and status
+    id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_MODEL);
+    id = ring_post(OP_READ, 32'h0000_0001, '0, EXP_MODEL);
+    id = ring_post(OP_READ_CLEAR, 32'h0000_0001, '0, EXP_MODEL);
+    ring_drain();
+
+    // Key registers of every lane and field, with the 16-bit fields' upper half
+    for (lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < FIELDS; field++) begin
+        id = ring_post(OP_WRITE, key_address(lane, field, 0, 0, (lane + field) % NODE_KEYS), {$urandom(), $urandom()},
+                       EXP_MODEL);
+        id = ring_post(OP_WRITE, key_address(lane, field, 1, (lane * 3 + field) % FANOUT, (lane + 2 * field) % NODE_KEYS),
+                       {$urandom(), $urandom()}, EXP_MODEL);
+      end
+    end
+    for (lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < FIELDS; field++) begin
+        id = ring_post(OP_READ, key_address(lane, field, 0, 0, (lane + field) % NODE_KEYS), '0, EXP_MODEL);
+        id = ring_post(OP_READ, key_address(lane, field, 1, (lane * 3 + field) % FANOUT, (lane + 2 * field) % NODE_KEYS),
+                       '0, EXP_MODEL);
+        id = ring_post(OP_READ, key_address(lane, field, 0, 0, (lane + field + 1) % NODE_KEYS), '0, EXP_MODEL);
+      end
+    end
+    ring_drain();
+    note("key registers written and read");
+
+    // One level-three word a lane, and one row a bank
+    for (lane = 0; lane < LANES; lane++) begin
+      for (int part = 0; part < 4; part++) begin
+        id = ring_post(OP_WRITE, word_address(lane, lane * 2, (lane + 2) * 8 + lane, part), {$urandom(), $urandom()},
+                       EXP_MODEL);
+      end
+      for (int part = 0; part < 4; part++) begin
+        id = ring_post(OP_READ, word_address(lane, lane * 2, (lane + 2) * 8 + lane, part), '0, EXP_MODEL);
+        id = ring_post(OP_READ, word_address(lane, lane * 2 + 1, (lane + 2) * 8 + lane, part), '0, EXP_MODEL);
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      id = ring_post(OP_WRITE, row_address(bank, bank * 16 + 3, 0), {$urandom(), $urandom()}, EXP_MODEL);
+      id = ring_post(OP_WRITE, row_address(bank, bank * 16 + 3, 1), {$urandom(), $urandom()}, EXP_MODEL);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      id = ring_post(OP_READ, row_address(bank, bank * 16 + 3, 0), '0, EXP_MODEL);
+      id = ring_post(OP_READ, row_address(bank, bank * 16 + 3, 1), '0, EXP_MODEL);
+      id = ring_post(OP_READ, row_address(bank ^ 1, bank * 16 + 3, 1), '0, EXP_MODEL);
+    end
+    ring_drain();
+    note("level-three words and rows written and read");
+
+    // Address errors
+    id = ring_post(OP_WRITE, 32'h0000_0000, 64'h1, EXP_MODEL);
+    id = ring_post(OP_READ_CLEAR, 32'h0000_0000, '0, EXP_MODEL);
+    id = ring_post(OP_WRITE, 32'h0000_0001, 64'h1, EXP_MODEL);
+    id = ring_post(OP_READ, 32'h0000_0002, '0, EXP_MODEL);
+    id = ring_post(OP_READ, 32'h0000_3FFF, '0, EXP_MODEL);
+    id = ring_post(OP_READ, 32'h5000_0000, '0, EXP_MODEL);
+    id = ring_post(OP_READ, 32'h7000_0001, '0, EXP_MODEL);
+    id = ring_post(OP_WRITE, 32'hF000_0000, 64'h5, EXP_MODEL);
+    id = ring_post(OP_READ, 32'h0000_4000, '0, EXP_MODEL);
+    id = ring_post(OP_READ, key_address(0, 0, 0, 0, 0) | 32'h0800_0000, '0, EXP_MODEL);
+    id = ring_post(OP_WRITE, key_address(1, 2, 0, 0, 1) | 32'h0000_4000, 64'h77, EXP_MODEL);
+    id = ring_post(OP_READ, word_address(0, 0, ZERO_NODE, 0) | 32'h0010_0000, '0, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(0, 0, 0) | 32'h0200_0000, '0, EXP_MODEL);
+    id = ring_post(OP_READ, counter_address(0, 0) | 32'h0000_8000, '0, EXP_MODEL);
+    id = ring_post(OP_WRITE, key_address(2, 3, 0, 1, 0), 64'h1234, EXP_MODEL);
+    id = ring_post(OP_WRITE, key_address(2, 3, 0, 0, 6), 64'h1234, EXP_MODEL);
+    id = ring_post(OP_WRITE, key_address(2, 3, 0, 0, 7), 64'h1234, EXP_MODEL);
+    id = ring_post(OP_WRITE, key_address(2, 3, 1, 7, 0), 64'h1234, EXP_MODEL);
+    id = ring_post(OP_WRITE, key_address(2, 3, 1, 2, 6), 64'h1234, EXP_MODEL);
+    id = ring_post(OP_READ, key_address(2, 3, 1, 2, 0) | 32'h0000_0040, '0, EXP_MODEL);
+    id = ring_post(OP_READ, key_address(2, 3, 1, 2, 0) | 32'h0000_0080, '0, EXP_MODEL);
+    id = ring_post(OP_READ_CLEAR, key_address(2, 3, 1, 2, 0), '0, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(3, 1, 7 * 8 + 0, 3), 64'h1, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(3, 1, 0 * 8 + 7, 0), 64'h1, EXP_MODEL);
+    id = ring_post(OP_READ, word_address(3, 1, 6 * 8 + 6, 0) | 32'h4, '0, EXP_MODEL);
+    id = ring_post(OP_READ_CLEAR, word_address(3, 1, 6 * 8 + 6, 0), '0, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(5, 9, 0) | 32'h0000_2000, '0, EXP_MODEL);
+    id = ring_post(OP_READ_CLEAR, row_address(5, 9, 0), '0, EXP_MODEL);
+    id = ring_post(OP_WRITE, counter_address(4, 4), 64'h99, EXP_MODEL);
+    id = ring_post(OP_READ, counter_address(4, 4) | 32'h0000_1000, '0, EXP_MODEL);
+    id = ring_post(OP_READ, counter_address(4, 4) | 32'h0000_2000, '0, EXP_MODEL);
+    ring_drain();
+    note("address errors answered");
+
+    // Other opcodes to the stop
+    for (int op = 0; op < 8; op++) begin
+      if (op >= 1 && op <= 3) begin
+        continue;
+      end
+      id = ring_post(4'(op), 32'h0000_0000, '0, EXP_ANY);
+      ring_wait(id, status, data);
+      if (status !== ST_BAD_ADDRESS) begin
+        fail($sformatf("opcode %0d to the stop gives status %0d, expected BAD_ADDRESS", op, status));
+      end
+    end
+
+    // Wide writes out of sequence
+    id = ring_post(OP_WRITE, row_address(6, 40, 1), 64'h1111, EXP_MODEL);
+    id = ring_post(OP_WRITE, row_address(6, 40, 0), 64'h2222, EXP_MODEL);
+    id = ring_post(OP_WRITE, row_address(6, 41, 1), 64'h3333, EXP_MODEL);
+    id = ring_post(OP_WRITE, row_address(7, 40, 0), 64'h4444, EXP_MODEL);
+    id = ring_post(OP_WRITE, row_address(8, 40, 0), 64'h5555, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(8, 40, 0), '0, EXP_MODEL);
+    id = ring_post(OP_WRITE, row_address(7, 40, 1), 64'h6666, EXP_MODEL);
+    id = ring_post(OP_WRITE, row_address(7, 40, 1), 64'h7777, EXP_MODEL);
+    id = ring_post(OP_WRITE, row_address(8, 40, 1), 64'h8888, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(7, 40, 0), '0, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(8, 40, 1), '0, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(6, 41, 1), '0, EXP_MODEL);
+    for (int part = 0; part < 3; part++) begin
+      id = ring_post(OP_WRITE, word_address(0, 4, 9, part), 64'hA0 + 64'(part), EXP_MODEL);
+    end
+    id = ring_post(OP_WRITE, word_address(0, 4, 10, 3), 64'hA3, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 5, 9, 3), 64'hA3, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(1, 4, 9, 3), 64'hA3, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 9, 3), 64'hA3, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 9, 3), 64'hA4, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 9, 0), 64'hB0, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 9, 1), 64'hB1, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 17, 2), 64'hB2, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 9, 3), 64'hB3, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 17, 0), 64'hC0, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 17, 1), 64'hC1, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(2, 6, 18, 0), 64'hD0, EXP_MODEL);
+    id = ring_post(OP_READ, word_address(0, 4, 17, 2), '0, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(0, 4, 17, 3), 64'hC3, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(2, 6, 18, 2), 64'hD2, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(2, 6, 18, 1), 64'hD1, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(2, 6, 18, 0), 64'hD5, EXP_MODEL);
+    id = ring_post(OP_WRITE, word_address(2, 6, 18, 3), 64'hD3, EXP_MODEL);
+    for (int part = 0; part < 4; part++) begin
+      id = ring_post(OP_READ, word_address(0, 4, 9, part), '0, EXP_MODEL);
+      id = ring_post(OP_READ, word_address(0, 4, 17, part), '0, EXP_MODEL);
+      id = ring_post(OP_READ, word_address(2, 6, 18, part), '0, EXP_MODEL);
+      id = ring_post(OP_READ, word_address(0, 4, 10, part), '0, EXP_MODEL);
+    end
+    ring_drain();
+    note("wide writes in and out of sequence answered");
+
+    // Nothing written by a refused request
+    for (lane = 0; lane < LANES; lane++) begin
+      id = ring_post(OP_READ, key_address(2, 3, 0, 0, lane), '0, EXP_MODEL);
+    end
+    id = ring_post(OP_READ, key_address(1, 2, 0, 0, 1), '0, EXP_MODEL);
+    id = ring_post(OP_READ, word_address(3, 1, 6 * 8 + 6, 3), '0, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(6, 40, 1), '0, EXP_MODEL);
+    id = ring_post(OP_READ, counter_address(4, 4), '0, EXP_MODEL);
+    ring_drain();
+
+    // Lookups still agree with the registers written above
+    rule_percent = 0;
+    traffic_start(100, 100);
+    wait_cycles(400);
+    lanes_drain();
+  endtask
+
+  // Forwarding, replies between messages and one request at a time
+  task automatic test_ring_path();
+    int id;
+    int draw;
+    logic [7:0] dst;
+    logic [7:0] src;
+    setup_small();
+    ring_valid_percent = 60;
+    ring_ready_percent = 50;
+    for (int i = 0; i < 120; i++) begin
+      draw = $urandom_range(99);
+      src = 8'($urandom_range(2, 255));
+      if (draw < 35) begin
+        dst = 8'($urandom_range(0, 255));
+        if (dst == STOP_ID) begin
+          dst = 8'h02;
+        end
+        ring_post_forward(ring_header(dst, src, 4'($urandom()), 4'($urandom()), 8'($urandom()), $urandom()),
+                          ring_header(STOP_ID, src, OP_READ, 4'h1, 8'h00, 32'h0000_0001));
+      end else if (draw < 45) begin
+        ring_post_forward(ring_header(STOP_ID, src, 4'($urandom_range(8, 15)), 4'($urandom()), 8'($urandom()),
+                                      $urandom()), {$urandom(), $urandom()});
+      end else if (draw < 75) begin
+        id = ring_post(OP_READ, key_address($urandom_range(3), $urandom_range(7), 0, 0, $urandom_range(5)), '0,
+                       EXP_MODEL, src);
+      end else if (draw < 85) begin
+        id = ring_post(OP_READ, row_address($urandom_range(15), $urandom_range(255), $urandom_range(1)), '0,
+                       EXP_MODEL, (draw % 2 == 0) ? 8'h00 : src);
+      end else if (draw < 92) begin
+        id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_MODEL, src);
+      end else begin
+        id = ring_post(OP_WRITE, key_address($urandom_range(3), $urandom_range(7), 1, $urandom_range(6),
+                                             $urandom_range(5)), {$urandom(), $urandom()}, EXP_MODEL, src);
+      end
+    end
+    ring_drain(100000.0);
+    if (forward_expect.size() != 0) begin
+      fail($sformatf("%0d forwarded messages never left the stop", forward_expect.size()));
+    end
+    note($sformatf("%0d replies and %0d forwarded messages checked", replies_seen, forwards_seen));
+    ring_valid_percent = 100;
+    ring_ready_percent = 100;
+  endtask
+
+  // Ring reset in each ring cycle of a transfer
+  task automatic ring_reset_sweep(string what, int kind, int cycles);
+    int id;
+    int first;
+    int second;
+    longint start;
+    logic [7:0] status;
+    logic [63:0] data;
+    logic [127:0] row_value;
+    logic [255:0] entry;
+    int bank;
+    int row;
+    bank = 9;
+    row = 201;
+    for (int offset = 0; offset < cycles; offset++) begin
+      row_value = {6'h0, 1'b1, 1'b0, 8'(offset), 48'(offset * 48'h0101_0101), 64'(offset) << 8};
+      @(negedge ring_clk);
+      start = ring_cycle;
+      first = -1;
+      second = -1;
+      case (kind)
+        0: begin
+          first = ring_post(OP_READ, key_address(offset % LANES, 0, 0, 0, 0), '0, EXP_MODEL);
+        end
+        1: begin
+          first = ring_post(OP_WRITE, row_address(bank, row, 0), row_value[63:0], EXP_ANY);
+          second = ring_post(OP_WRITE, row_address(bank, row, 1), row_value[127:64], EXP_ANY);
+        end
+        default: begin
+          first = ring_post(OP_READ, counter_address(focus_code / ROWS, focus_code % ROWS), '0, EXP_MODEL);
+        end
+      endcase
+      while (ring_cycle < start + offset) begin
+        @(negedge ring_clk);
+      end
+      ring_reset_pulse(reset_min_ns);
+
+      // The next request meets the first ring cycle after the reset
+      case (kind)
+        0: begin
+          id = ring_post(OP_READ, key_address((offset + 1) % LANES, 1, 0, 0, 1), '0, EXP_MODEL);
+          ring_wait(id, status, data);
+          if (status != ST_OK) begin
+            fail($sformatf("%s, reset at ring cycle %0d: next read gives status %0d", what, offset, status));
+          end
+        end
+        1: begin
+          if (requests[first].status != ST_OK) begin
+            id = ring_post(OP_WRITE, row_address(bank, row, 0), row_value[63:0], EXP_ANY);
+            ring_wait(id, status, data);
+            if (status != ST_OK) begin
+              fail($sformatf("%s, reset at ring cycle %0d: repeated part 0 gives status %0d", what, offset, status));
+            end
+          end
+          if (requests[second].status != ST_OK) begin
+            id = ring_post(OP_WRITE, row_address(bank, row, 1), row_value[127:64], EXP_ANY);
+            ring_wait(id, status, data);
+            if (status != ST_OK && !(status == ST_BAD_SEQUENCE && requests[first].status == ST_OK)) begin
+              fail($sformatf("%s, reset at ring cycle %0d: repeated part 1 gives status %0d", what, offset, status));
+            end
+          end
+          entry = 256'(row_value);
+          void'(model.table_set(KIND_ROW, bank, 0, row, entry));
+          model.versions_settle();
+          id = ring_post(OP_READ, row_address(bank, row, 0), '0, EXP_MODEL);
+          id = ring_post(OP_READ, row_address(bank, row, 1), '0, EXP_MODEL);
+          ring_drain();
+        end
+        default: begin
+          id = ring_post(OP_READ, counter_address(focus_code / ROWS, focus_code % ROWS), '0, EXP_MODEL);
+          ring_wait(id, status, data);
+          if (status != ST_OK) begin
+            fail($sformatf("%s, reset at ring cycle %0d: next read gives status %0d", what, offset, status));
+          end
+        end
+      endcase
+      if (first >= 0 && requests[first].status != ST_DROPPED && requests[first].status != ST_OK) begin
+        fail($sformatf("%s, reset at ring cycle %0d: interrupted request answered with status %0d", what, offset,
+                       requests[first].status));
+      end
+    end
+    note($sformatf("%s: ring reset in each of %0d ring cycles", what, cycles));
+  endtask
+
+  task automatic test_ring_reset();
+    int id;
+    int rule;
+    int bank_from;
+    int row_from;
+    int bank_to;
+    int row_to;
+    longint start;
+    longint span;
+    logic [7:0] status;
+    logic [63:0] data;
+    setup_small();
+
+    // Lookups keep running through a long ring reset
+    rule_percent = 60;
+    traffic_start(100, 90);
+    wait_cycles(100);
+    id = ring_post(OP_READ, key_address(0, 0, 0, 0, 0), '0, EXP_MODEL);
+    ring_reset_pulse(60.0);
+    id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_MODEL);
+    ring_wait(id, status, data);
+    if (status != ST_OK) begin
+      fail($sformatf("first request after a ring reset gives status %0d", status));
+    end
+    wait_cycles(200);
+    note("lookups ran through a ring reset");
+
+    // Staged part survives a ring reset
+    id = ring_post(OP_WRITE, row_address(10, 77, 0), 64'h0123_4567_89AB_CDEF, EXP_MODEL);
+    ring_drain();
+    ring_reset_pulse(reset_min_ns);
+    id = ring_post(OP_WRITE, row_address(10, 77, 1), 64'h0000_0000_0000_BEEF, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(10, 77, 0), '0, EXP_MODEL);
+    ring_drain();
+
+    // Length of one read, to size the sweeps
+    @(negedge ring_clk);
+    start = ring_cycle;
+    id = ring_post(OP_READ, key_address(1, 1, 0, 0, 1), '0, EXP_MODEL);
+    ring_wait(id, status, data);
+    span = ring_cycle - start;
+    note($sformatf("one read takes %0d ring cycles", span));
+
+    ring_reset_sweep("key read", 0, int'(span) + 2);
+    ring_reset_sweep("row write", 1, 2 * int'(span) + 2);
+
+    // Counter read queued behind updates to the same row
+    rule = movable_rule(bank_from, row_from, bank_to, row_to, 0);
+    if (rule < 0) begin
+      fail("small tables hold no rule to count");
+      return;
+    end
+    focus_key = key_pool[rule];
+    focus_code = bank_from * ROWS + int'(model.shadow_row[bank_from][row_from][119:112]);
+    focus_percent = 80;
+    ring_reset_sweep("counter read", 2, int'(span) + 2);
+    focus_percent = 0;
+    lanes_drain();
+    read_counters();
+  endtask
+
+  // Core reset alone, in traffic and across ring transfers
+  task automatic test_core_reset();
+    int id;
+    int write_id;
+    int staged_id;
+    logic [7:0] status;
+    logic [63:0] data;
+    longint start;
+    setup_small();
+
+    // Core reset in mid-traffic with a ring read in progress
+    rule_percent = 60;
+    traffic_start(100, 80);
+    wait_cycles(300);
+    staged_id = ring_post(OP_WRITE, row_address(3, 3, 0), 64'h3333, EXP_MODEL);
+    ring_drain();
+    id = ring_post(OP_READ, counter_address(0, 0), '0, EXP_ANY);
+    wait_cycles(10);
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic_on[lane] = 0;
+    end
+    core_reset_pulse(60.0);
+
+    // A header waits on every lane for the first cycle of hdr_ready
+    for (int lane = 0; lane < LANES; lane++) begin
+      header_queue[lane].delete();
+      header_queue[lane].push_back('{header: model.random_header(), has_file: 0, file_result: '0});
+      valid_percent[lane] = 100;
+      ready_percent[lane] = 100;
+    end
+    ring_wait(id, status, data);
+
+    // Requests during initialization change nothing
+    write_id = ring_post(OP_WRITE, key_address(1, 1, 0, 0, 2), 64'h4321, EXP_NOT_READY);
+    id = ring_post(OP_READ, 32'h0000_0001, '0, EXP_NOT_READY);
+    ring_wait(id, status, data);
+    wait_core_up();
+    note("core up again after a reset in traffic");
+    wait_status_ready();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (accepted_count[lane] == 0) begin
+        fail($sformatf("lane %0d took no header after the reset", lane));
+      end
+    end
+
+    // Tables and counters are clear and the staged part is gone
+    id = ring_post(OP_READ, key_address(1, 1, 0, 0, 2), '0, EXP_MODEL);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int part = 0; part < 4; part++) begin
+        id = ring_post(OP_READ, word_address(lane, lane + 2, ZERO_NODE, part), '0, EXP_MODEL);
+      end
+    end
+    id = ring_post(OP_WRITE, row_address(3, 3, 1), 64'h3, EXP_MODEL);
+    id = ring_post(OP_READ, row_address(3, 3, 0), '0, EXP_MODEL);
+    ring_drain();
+    read_counters(16);
+    traffic_start(100, 100);
+    wait_cycles(200);
+    lanes_drain();
+
+    // Core reset at the minimum length in each part of a ring read
+    for (int step = 0; step < 6; step++) begin
+      @(negedge ring_clk);
+      start = ring_cycle;
+      id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_ANY);
+      while (ring_cycle < start + 3 * step) begin
+        @(negedge ring_clk);
+      end
+      core_reset_pulse(reset_min_ns);
+      ring_wait(id, status, data);
+      if (status == ST_OK && data !== ID_VALUE) begin
+        fail($sformatf("ID read across a core reset gives %016h", data));
+      end
+      if (status != ST_OK && status != ST_NOT_READY) begin
+        fail($sformatf("ID read across a core reset gives status %0d", status));
+      end
+      wait_core_up();
+      wait_status_ready();
+      id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_MODEL);
+      ring_drain();
+    end
+    note("core reset across ring reads done");
+
+    // Lookups on clear tables after a reset at the minimum length in traffic
+    traffic_start(100, 70);
+    wait_cycles(150);
+    core_reset_pulse(reset_min_ns);
+    wait_core_up();
+    traffic_start(100, 100);
+    wait_cycles(300);
+    lanes_drain();
+  endtask
+
+  // Both resets at the minimum length from a busy start
+  task automatic test_resets();
+    int id;
+    logic [7:0] status;
+    logic [63:0] data;
+    real ring_delay;
+    for (int round = 0; round < 6; round++) begin
+      // Random traffic and ring messages
+      rule_percent = 0;
+      traffic_start(80, 60);
+      ring_valid_percent = 80;
+      ring_ready_percent = 70;
+      for (int i = 0; i < 6; i++) begin
+        ring_post_forward(ring_header(8'h20 + 8'(i), 8'h30, 4'($urandom()), 4'h0, 8'h00, $urandom()),
+                          {$urandom(), $urandom()});
+        id = ring_post(OP_WRITE, key_address($urandom_range(3), $urandom_range(7), 0, 0, $urandom_range(5)),
+                       {$urandom(), $urandom()}, EXP_ANY);
+      end
+      wait_cycles(40 + $urandom_range(60));
+
+      // Together, core first, ring first, core alone, ring alone
+      case (round % 6)
+        0: both_reset_pulse(reset_min_ns, 0.0);
+        1: both_reset_pulse(reset_min_ns, 5.0);
+        2: begin
+          fork
+            ring_reset_pulse(reset_min_ns);
+            begin
+              #(7.0);
+              core_reset_pulse(reset_min_ns);
+            end
+          join
+        end
+        3: core_reset_pulse(reset_min_ns);
+        4: ring_reset_pulse(reset_min_ns);
+        default: both_reset_pulse(reset_min_ns, 0.001 * real'($urandom_range(0, 3000)));
+      endcase
+      if (round % 6 == 3) begin
+        ring_drain();
+      end
+
+      // First accesses after the resets
+      for (int lane = 0; lane < LANES; lane++) begin
+        traffic_on[lane] = 0;
+        header_queue[lane].delete();
+        header_queue[lane].push_back('{header: model.random_header(), has_file: 0, file_result: '0});
+        valid_percent[lane] = 100;
+        ready_percent[lane] = 100;
+      end
+      ring_valid_percent = 100;
+      ring_ready_percent = 100;
+      if (round % 6 != 3) begin
+        id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_ANY);
+        ring_wait(id, status, data);
+        if (status == ST_OK && data !== ID_VALUE) begin
+          fail($sformatf("first ID read after the reset gives %016h", data));
+        end
+      end
+      if (round % 6 != 4) begin
+        wait_core_up();
+      end
+      wait_status_ready();
+      model.versions_settle();
+      lanes_drain();
+
+      // State after the resets
+      if (round % 6 == 4) begin
+        note("ring reset alone left the tables alone");
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          id = ring_post(OP_READ, key_address(lane, lane, 0, 0, lane), '0, EXP_MODEL);
+        end
+        id = ring_post(OP_READ, row_address(round, round, 0), '0, EXP_MODEL);
+        id = ring_post(OP_READ, counter_address(round, 0), '0, EXP_MODEL);
+      end
+      id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_MODEL);
+      ring_drain();
+      note($sformatf("reset round %0d done", round));
+    end
+  endtask
+
+  // Main
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.709;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 1;
+    end
+    trace_ring = $test$plusargs("trace_ring");
+    void'($urandom(seed));
+    reset_min_ns = (24.0 * period_ns > 20.0) ? 24.0 * period_ns : 20.0;
+    reset_min_ns = reset_min_ns + 0.002;
+
+    // Bench state
+    error_count = 0;
+    core_cycle = 0;
+    ring_cycle = 0;
+    core_low_edges = 0;
+    ring_low_edges = 0;
+    next_request = 0;
+    next_seq = 4'h3;
+    open_requests = 0;
+    ring_presenting = 0;
+    stop_pending = 0;
+    stop_buffered = 0;
+    out_have_header = 0;
+    out_held = 0;
+    ring_valid_percent = 100;
+    ring_ready_percent = 100;
+    replies_seen = 0;
+    forwards_seen = 0;
+    rule_percent = 60;
+    focus_percent = 0;
+    focus_key = '0;
+    focus_code = 0;
+    max_latency = 0;
+    check_latency = 0;
+    core_ready = 0;
+    core_in_reset = 0;
+    core_waiting_init = 0;
+    cycles_since_rise = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      header_presenting[lane] = 0;
+      valid_percent[lane] = 100;
+      ready_percent[lane] = 100;
+      ready_hold[lane] = 0;
+      result_held[lane] = 0;
+      accepted_count[lane] = 0;
+      delivered_count[lane] = 0;
+      last_latency[lane] = 0;
+      lane_up[lane] = 0;
+      traffic_on[lane] = 0;
+      ready_before[lane] = 0;
+    end
+    model = new();
+    model.shadow_clear();
+    model.counters_clear();
+
+    // Both resets from time zero
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_fall_time.push_back(0.0);
+    core_ready_time.push_back(1.0e30);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      hdr_valid[lane] = 1'b0;
+      res_ready[lane] = 1'b0;
+    end
+    note($sformatf("clk period %0.3f ns, seed %0d, reset length %0.3f ns", period_ns, seed, reset_min_ns));
+
+    fork
+      begin : watchdog
+        #(400000.0);
+        fail("watchdog: run did not finish in 400 us");
+      end
+    join_none
+
+    #(60.0 * period_ns + 40.0);
+    rst_n = 1'b1;
+    #(3.0);
+    ring_rst_n = 1'b1;
+    wait_core_up();
+    note("core out of reset");
+    wait_status_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "burst": test_burst();
+      "counters": test_counters();
+      "table_writes": test_table_writes();
+      "registers": test_registers();
+      "ring_path": test_ring_path();
+      "ring_reset": test_ring_reset();
+      "core_reset": test_core_reset();
+      "resets": test_resets();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    // Nothing left behind
+    lanes_drain();
+    ring_drain();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (res_valid[lane]) begin
+        fail($sformatf("lane %0d offers a result with nothing outstanding", lane));
+      end
+    end
+    if (forward_expect.size() != 0) begin
+      fail($sformatf("%0d forwarded messages never left the stop", forward_expect.size()));
+    end
+    note($sformatf("%0d, %0d, %0d, %0d results checked, %0d replies", delivered_count[0], delivered_count[1],
+                   delivered_count[2], delivered_count[3], replies_seen));
+    if (error_count > 0) begin
+      $display("BENCH FAIL");
+      $error("%s: %0d mismatches", test_name, error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
