@@ -282,10 +282,10 @@ The classifier's stop number is 0x01 (parameter ``STOP_ID`` of ``cls_top``).
 A message whose opcode is below 8 and whose destination is 0x01 is a request
 to the classifier and is taken off the ring. Every other message is passed on
 to ``ring_out`` unchanged and in order. The stop works on one request at a
-time. A second request to the stop waits until the first one's reply has
-left, and messages behind it wait too. The stop may take up to two flits into
-its input buffer meanwhile, so the wait can be seen on ``ring_in`` only from
-the third flit on.
+time. A second request to the stop waits until the first flit of the first
+one's reply has left, and messages behind the second request wait too. The
+stop takes the second request's two flits into its input buffer meanwhile, so
+the wait shows on ``ring_in`` from the flit after them.
 
 A request to the classifier whose opcode is not 1, 2 or 3, or whose address
 breaks the register map's rules, gets BAD_ADDRESS. These checks come before
