@@ -95,3 +95,63 @@ Findings on the first plan
        with counting off, overwrites the original, then turns counting on.
        The interface specification states the remaining undercount.
      - Bench run ``counters``
+
+Findings on the detailed plan
+-----------------------------
+
+The detailed plan (queues, networks, counter frames, configuration chain,
+bridge and reset sequence) had the same kind of review before its RTL was
+tested at the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With toggle flags, a core reset during a ring transfer clears the
+       acknowledge flag, which the ring side can take as a completion and
+       answer OK with zero data. A core reset of minimum length can also
+       replay a stale request, and a ring reset can clear the held request
+       while the core side samples it.
+     - Serious
+     - A four-phase handshake of level flags, held registers without reset,
+       a core side that takes a request only after it has seen the request
+       flag low and while INIT_DONE is set, and NOT_READY for a request cut
+       off by a core reset.
+     - Bench runs ``core_reset``, ``ring_reset`` and ``resets``
+   * - "Exactly 15 cycles with no other lookup waiting at either bank" is
+       false: a lookup granted alone can wait two cycles behind its bank's
+       response queue and take 17.
+     - Serious
+     - The interface specification defines the measuring edges and what
+       "without contention" excludes (other unfinished lookups in the lane,
+       anything queued, granted or waiting at either bank).
+     - Bench run ``latency`` (figure ``latency_cycles``)
+   * - The ports still accept transfers for a few cycles after the logic
+       behind them has entered reset.
+     - Serious
+     - ``hdr_ready``, ``res_valid``, ``ring_in_ready`` and ``ring_out_valid``
+       are gated by their own domain's reset. The interface specification
+       gives the edges after which they are low.
+     - Every bench run checks the ports in each cycle of a reset
+   * - A ring reset between the two flits of a message breaks the framing
+       of this stop and of the next one.
+     - Serious
+     - No change to the design. The interface specification requires the
+       ring reset for the whole ring, with its links flushed, or while no
+       message is part-way through the stop.
+     - Interface specification, Clocks and resets
+   * - Sixteen nanoseconds do not cover 24 cycles of ``clk``.
+     - Minor
+     - The minimum reset length is 20 ns.
+     - Bench runs ``resets``, ``core_reset`` and ``ring_reset`` at 20 ns
+   * - The header link's data rule forbade a new header every cycle, the
+       ``hdr_ready`` rules differed between the documents, the rule move
+       named the wrong uncounted window, "group" had two meanings, and the
+       chain's register count differed.
+     - Minor
+     - The documents were corrected.
+     - Bench runs ``burst`` and ``counters``

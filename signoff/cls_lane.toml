@@ -16,3 +16,12 @@ sdc = ["constraints/cls_lane.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cls_lane.sdc"]
+
+# Bank memories of the top, for the bench that tests the lane in place
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
