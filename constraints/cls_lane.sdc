@@ -1,0 +1,82 @@
+# Lane partition constraints
+
+# Pick the mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "cls_lane.sdc: unknown mode $mode"
+}
+
+# Core clock
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 709
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable is 1 while shifting and 0 in functional mode
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The node memories have a typical view only, so they take twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Loads and drivers
+set_load 4 [all_outputs]
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set header_in [get_ports {hdr_valid hdr_src_ip* hdr_dst_ip* hdr_src_port* hdr_dst_port* hdr_vlan* hdr_ethertype* hdr_proto_dscp* hdr_inport_tcp* hdr_flags* hdr_len*}]
+set header_out [get_ports hdr_ready]
+set result_in [get_ports res_ready]
+set result_out [get_ports {res_valid res_hit res_ports* res_class* res_flags*}]
+set north_in [get_ports {rst_n crd_a* crd_b* rsp_a_* rsp_b_* cfg_in_* scan_in*}]
+set north_out [get_ports {req_* cfg_out_* scan_out*}]
+
+# Lane budgets from the top's links and wires. The south pins sit a port buffer
+# and about 20 um of wire inside the top's pins, about 20 ps, so the header link
+# (320 ps) becomes 340 and the result link (460 ps) becomes 480. North pins reach
+# top registers up to 350 um away. Repeated wire on the estimated layers costs
+# about 1.05 ps/um at the slow corner (370 ps), and a top register needs 30 ps
+# of setup and 20 ps for its clock skew, so outputs get 420. Inputs leave a top
+# register (60 ps), cross the same wire and the merge multiplexer (40 ps), so
+# they get 470. The tester gets 3 ns on every port while shifting.
+if {$mode eq "shift"} {
+    lassign {3000 3000 3000 3000 3000 3000} header_in_max header_out_max result_in_max result_out_max north_in_max north_out_max
+} else {
+    lassign {340 340 480 480 470 420} header_in_max header_out_max result_in_max result_out_max north_in_max north_out_max
+}
+
+# Header link
+set_input_delay {*}$outside -max $header_in_max $header_in
+set_input_delay {*}$outside -min 0 $header_in
+set_output_delay {*}$outside -max $header_out_max $header_out
+set_output_delay {*}$outside -min 0 $header_out
+
+# Result link
+set_input_delay {*}$outside -max $result_in_max $result_in
+set_input_delay {*}$outside -min 0 $result_in
+set_output_delay {*}$outside -max $result_out_max $result_out
+set_output_delay {*}$outside -min 0 $result_out
+
+# Bank, credit, configuration, reset and scan pins on the north edge
+set_input_delay {*}$outside -max $north_in_max $north_in
+set_input_delay {*}$outside -min 0 $north_in
+set_output_delay {*}$outside -max $north_out_max $north_out
+set_output_delay {*}$outside -min 0 $north_out

@@ -1,0 +1,108 @@
+# Lane partition layout settings
+
+set macro_masters {fakeram7_64x256}
+set block_views {}
+
+# Outline for 63% utilization. Synthesis gives 7,200 um2 of cells, the scan
+# flops add 1,050, repair about 10% and the spares 2%, so about 9,300 um2 of
+# cells and 12,450 of node memories need a core of 34,500 um2. That is 645 rows of 0.27 um by 3704 sites of 0.054 um, with a
+# core four rows and twenty sites inside the die.
+set die_area {0 0 200.016 174.15}
+set core_area {1.08 1.08 198.936 173.07}
+set target_utilization 63
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# Node memories: two rows of four, each pair facing a shared channel
+set memory_width 33.25
+set memory_height 46.8
+set pair_channel 14.04
+set pair_gap 11.988
+set row_gap 5.4
+set south_band 49.95
+set macro_halo 2.7
+
+# Pins on the south edge carry the header and result links, those on the north
+# edge the banks, credits, configuration, reset and scan.
+set south_pins {hdr_* res_*}
+set north_pins {req_* crd_* rsp_* cfg_* rst_n scan_*}
+set clock_pin clk
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Supply grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+
+# Place each field's node memory in its slot. Fields 0 to 3 form the lower
+# row and 4 to 7 the upper one, west to east. The first of a pair is
+# mirrored so that its pins face its partner's across the channel.
+proc place_level_macros {} {
+    global core_area memory_width memory_height pair_channel pair_gap row_gap south_band
+    lassign $core_area core_x0 core_y0 core_x1 core_y1
+    set row_width [expr {4 * $memory_width + 2 * $pair_channel + $pair_gap}]
+    set west [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2}]
+    set columns [list 0 \
+        [expr {$memory_width + $pair_channel}] \
+        [expr {2 * $memory_width + $pair_channel + $pair_gap}] \
+        [expr {3 * $memory_width + 2 * $pair_channel + $pair_gap}]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+        set name [$inst getName]
+        if {![regexp {g_field\\?\[([0-9]+)} $name -> field]} {
+            error "place_level_macros: no field in $name"
+        }
+        set row [expr {$field / 4}]
+        set column [expr {$field % 4}]
+        set x [expr {$west + [lindex $columns $column]}]
+        set y [expr {$core_y0 + $south_band + $row * ($memory_height + $row_gap)}]
+        set x [expr {round($x / 0.054) * 0.054}]
+        set y [expr {round($y / 0.27) * 0.27}]
+        set orientation [expr {$column % 2 ? "R0" : "MY"}]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        puts "floorplan: $name at $x $y $orientation"
+    }
+}
+
+# Constrain the pins to their edges, with the clock in the middle of the north edge
+proc place_level_pins {} {
+    global die_area south_pins north_pins clock_pin pin_layer_vertical pin_layer_horizontal
+    lassign $die_area die_x0 die_y0 die_x1 die_y1
+    set middle [expr {round(($die_x0 + $die_x1) / 2 / 0.048) * 0.048 + 0.012}]
+    place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list $middle $die_y1] -pin_size {0.024 0.4}
+    set south [get_ports $south_pins]
+    set north [get_ports $north_pins]
+    set_io_pin_constraint -pin_names $south -region bottom:*
+    set_io_pin_constraint -pin_names $north -region top:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
+
+# Rails on M1 and M2, M5 straps that also meet the memories' M4 stripes, and
+# M6 straps that are the lane's supply pins
+proc build_level_grid {} {
+    global rail_pitch strap_pitch m5_strap_width m6_strap_width macro_halo
+    define_pdn_grid -name core -voltage_domains CORE -pins M6
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $strap_pitch -offset 0.513 -extend_to_boundary
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+
+    define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_64x256 \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid memories -layers {M4 M5}
+}
+
+# Placement
+set place_density 0.62
+set setup_margin 0
+
+# Stage whose layout the top takes
+set abstract_source 6_placed

@@ -1,0 +1,60 @@
+# Repair and detailed placement
+
+source flow/common.tcl
+puts "repair: $design"
+load_stage 5_spares
+check_constraints
+estimate_parasitics -placement
+
+# Lift the case analysis on scan_en while repairing, since repair leaves
+# constant nets alone and scan_en needs a buffer tree to every scan flop
+unset_case_analysis [get_ports scan_en]
+
+# Buffer the ports and repair slew, load and fanout
+buffer_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize, then repair setup at the slow corner
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+check_macros
+check_supplies
+
+# Report
+estimate_parasitics -placement
+report_tns > $results/placed_tns.txt
+report_wns > $results/placed_wns.txt
+report_worst_slack -max >> $results/placed_wns.txt
+report_worst_paths $results/placed_worst_paths.txt 5
+report_design_area > $results/placed_area.txt
+report_cell_usage -verbose > $results/placed_cells.txt
+puts [read [set channel [open $results/placed_worst_paths.txt]]]
+close $channel
+
+save_stage 6_placed
+write_verilog -remove_cells [list $tap_cell] $results/6_placed.v
+
+# Write the logic alone for the equivalence check. The spares read and drive
+# nothing, and scan inputs that wait for stitching are tied low there, since
+# the check holds scan_en at 0.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] scan_input_tie]
+set zero [odb::dbNet_create $block scan_input_zero]
+[$tie findITerm [lindex $tie_low 1]] connect $zero
+foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
+        $scan_input connect $zero
+    }
+}
+write_verilog -remove_cells [list $tap_cell] $results/6_placed_logic.v
