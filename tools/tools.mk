@@ -1,0 +1,110 @@
+# Synthesis, layout, abstract, equivalence and early check targets
+#
+# Include from the repository's root. Thread counts are pinned so that runs
+# repeat exactly, and two layout runs of four threads fit the machine's share.
+
+TOOLS_SYNTH_THREADS := 8
+TOOLS_PNR_THREADS := 4
+TOOLS_EQ_THREADS := 4
+TOOLS_RTL := $(wildcard rtl/*.sv)
+TOOLS_FLOW := flow/common.tcl
+TOOLS_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOOLS_RUN := set -o pipefail;
+
+# Run one layout stage of a level
+define tools_stage
+	$(TOOLS_RUN) DESIGN_NAME=$(2) NUM_CORES=$(TOOLS_PNR_THREADS) laypnr -exit flow/$(1).tcl 2>&1 | tee build/$(2)/$(1).log
+endef
+
+# Pattern targets (eqcheck-LEVEL, early-LEVEL, check-floorplan-LEVEL) stay off
+# .PHONY, since make applies no pattern rule to a phony target
+.PHONY: synth-cls_lane synth-cls_top place-cls_lane place-cls_top abstract-cls_lane check-floorplan-bad
+
+# Synthesis at the slow corner
+build/%/synth.v: $(TOOLS_RTL) constraints/%.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	$(TOOLS_RUN) gatesyn tools/synth.tcl $* $(@D) $(TOOLS_SYNTH_THREADS) 2>&1 | tee $(@D)/synth.log
+
+build/cls_top/synth.v: build/cls_lane/cls_lane_slow.lib
+
+synth-cls_lane: build/cls_lane/synth.v
+synth-cls_top: build/cls_top/synth.v
+
+# Layout stages, each from the database of the one before
+build/%/1_floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/%.tcl $(TOOLS_FLOW)
+	$(call tools_stage,floorplan,$*)
+
+build/%/2_pdn.odb: build/%/1_floorplan.odb flow/pdn.tcl
+	$(call tools_stage,pdn,$*)
+
+build/%/3_scan.odb: build/%/2_pdn.odb flow/scan_swap.tcl
+	$(call tools_stage,scan_swap,$*)
+
+build/%/4_global.odb: build/%/3_scan.odb flow/place.tcl
+	$(call tools_stage,place,$*)
+
+build/%/5_spares.odb: build/%/4_global.odb flow/spares.tcl
+	$(call tools_stage,spares,$*)
+
+build/%/6_placed.odb: build/%/5_spares.odb flow/repair.tcl
+	$(call tools_stage,repair,$*)
+
+build/cls_top/1_floorplan.odb: build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib
+
+place-cls_lane: build/cls_lane/6_placed.odb
+place-cls_top: build/cls_top/6_placed.odb
+
+# The lane's abstract, one corner a session
+build/cls_lane/cls_lane_slow.lib build/cls_lane/cls_lane.lef &: build/cls_lane/6_placed.odb flow/abstract.tcl
+	$(TOOLS_RUN) DESIGN_NAME=cls_lane NUM_CORES=$(TOOLS_PNR_THREADS) CORNER=slow laypnr -exit flow/abstract.tcl 2>&1 | tee build/cls_lane/abstract_slow.log
+
+build/cls_lane/cls_lane_fast.lib: build/cls_lane/6_placed.odb flow/abstract.tcl
+	$(TOOLS_RUN) DESIGN_NAME=cls_lane NUM_CORES=$(TOOLS_PNR_THREADS) CORNER=fast laypnr -exit flow/abstract.tcl 2>&1 | tee build/cls_lane/abstract_fast.log
+
+build/cls_lane/cls_lane_typical.lib: build/cls_lane/6_placed.odb flow/abstract.tcl
+	$(TOOLS_RUN) DESIGN_NAME=cls_lane NUM_CORES=$(TOOLS_PNR_THREADS) CORNER=typical laypnr -exit flow/abstract.tcl 2>&1 | tee build/cls_lane/abstract_typical.log
+
+abstract-cls_lane: build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib build/cls_lane/cls_lane_typical.lib build/cls_lane/cls_lane_fast.lib
+
+# Equivalence of the placed netlist with the RTL. The checker refuses links
+# and inputs in its own folder, so it runs in the real folder with its
+# inputs one level below.
+TOOLS_COMMA := ,
+TOOLS_EMPTY :=
+TOOLS_SPACE := $(TOOLS_EMPTY) $(TOOLS_EMPTY)
+TOOLS_EQ_LIBS = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(TOOLS_LIBS)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*)))
+TOOLS_EQ_MACROS_cls_lane = $(TOOLS_LIBS)/fakeram7_64x256.lib
+TOOLS_EQ_MACROS_cls_top = $(TOOLS_LIBS)/fakeram_256x128.lib $(TOOLS_LIBS)/fakeram_256x64.lib
+TOOLS_EQ_BOXES_cls_top = --blackbox cls_lane --lib build/cls_lane/cls_lane_slow.lib
+TOOLS_EQ_VIEWS_cls_top = in/cls_lane_slow.lib
+TOOLS_EQ_LIST = $(subst $(TOOLS_SPACE),$(TOOLS_COMMA) ,$(strip $(foreach lib,$(TOOLS_EQ_LIBS) $(TOOLS_EQ_MACROS_$*) $(TOOLS_EQ_VIEWS_$*),'$(lib)')))
+
+eqcheck-%: build/%/6_placed.odb tools/eqcheck/%.yaml
+	rm -rf build/$*/eqcheck
+	mkdir -p build/$*/eqcheck/in
+	$(TOOLS_RUN) gatesyn ref --top $* $(foreach lib,$(TOOLS_EQ_LIBS) $(TOOLS_EQ_MACROS_$*),--lib $(lib)) $(TOOLS_EQ_BOXES_$*) \
+	    -o build/$*/eqcheck/in/ref.v --findings build/$*/eqcheck/in/ref.findings rtl/cls_pkg.sv rtl/$*.sv -y rtl 2>&1 | tee build/$*/eqcheck/ref.log
+	cp build/$*/6_placed_logic.v build/$*/eqcheck/in/net.v
+	cp -r build/$*/hints build/$*/eqcheck/in/hints
+	$(if $(TOOLS_EQ_VIEWS_$*),cp build/cls_lane/cls_lane_slow.lib build/$*/eqcheck/in/)
+	sed -e "s|@LIBRARIES@|$(TOOLS_EQ_LIST)|" -e "s|@THREADS@|$(TOOLS_EQ_THREADS)|" tools/eqcheck/$*.yaml > build/$*/eqcheck/job.yaml
+	cd $$(realpath build/$*/eqcheck) && $(TOOLS_RUN) eqcheck --config job.yaml 2>&1 | tee run.log
+
+# Constraints and taps of a placed level before routing
+early-%: build/%/6_placed.odb
+	signoff run signoff/$*.toml --early build/$*/6_placed.def
+
+# The placed layout and the flow's settings against the floorplan and scan targets
+check-floorplan-%: build/%/6_placed.odb
+	python3 scripts/check_floorplan.py --level $* --def build/$*/6_placed.def --settings flow/$*.tcl
+
+# The check must fail on a lane whose memory is turned the wrong way
+check-floorplan-bad:
+	@mkdir -p build
+	@if python3 scripts/check_floorplan.py --level cls_lane --def tests/cases/floorplan_bad.def \
+	    --settings flow/cls_lane.tcl > build/check_floorplan_bad.log; then \
+	    cat build/check_floorplan_bad.log; echo "check-floorplan-bad: the bad case passed"; exit 1; \
+	fi
+	@cat build/check_floorplan_bad.log
+	@grep -q "^FAIL orientation" build/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the turned memory fails the check, as it should"
