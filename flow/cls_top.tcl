@@ -46,6 +46,11 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 
 # Placement
+
+# Estimate signal wires on M5. The top's nets are mostly long bus runs that the
+# floorplan puts on M4 to M6, where the platform's average of all layers
+# would charge them about 1.6 times their delay.
+set signal_rc_layer M5
 set place_density 0.45
 set setup_margin 0
 

@@ -82,6 +82,9 @@ proc read_constraints {} {
         exit 1
     }
     source $platform/setRC.tcl
+    if {[info exists ::signal_rc_layer]} {
+        set_wire_rc -signal -layer $::signal_rc_layer
+    }
     set_dont_use $dont_use
 }
 

@@ -3,7 +3,7 @@ design = "designs/cls_lane.json"
 
 [files]
 synth = "build/cls_lane/synth.v"
-def = "build/cls_lane/placed.def"
+def = "build/cls_lane/6_placed.def"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -25,3 +25,37 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
+
+# Port budgets, derived from the top's budgets and its wires in the lane's constraints
+[[timing.port]]
+name = ["hdr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["rst_n", "crd_*", "rsp_*", "cfg_in_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["req_*", "cfg_out_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/cls_top/synth.v"
-def = "build/cls_top/placed.def"
+def = "build/cls_top/6_placed.def"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -21,7 +21,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "cls_lane"
 lef = "build/cls_lane/cls_lane.lef"
-lib = { slow = "build/cls_lane/cls_lane_slow.lib", fast = "build/cls_lane/cls_lane_fast.lib" }
+lib = { slow = "build/cls_lane/cls_lane_slow.lib", typical = "build/cls_lane/cls_lane_typical.lib", fast = "build/cls_lane/cls_lane_fast.lib" }
 
 [[mode]]
 name = "func"
