@@ -15,6 +15,7 @@
     "rtl/cls_shift_fifo.sv",
     "rtl/cls_xp_mem.sv",
     "rtl/cls_ctr_mem.sv",
+    "rtl/cls_counter_add.sv",
     "rtl/cls_bank_counter.sv",
     "rtl/cls_bank_config.sv",
     "rtl/cls_bank.sv",
@@ -26,6 +27,7 @@
     "rtl/cls_bridge_core.sv",
     "rtl/cls_ring_stop.sv",
     "rtl/cls_reset_ctrl.sv",
+    "rtl/cls_chain_stage.sv",
     "rtl/cls_top.sv"
   ],
   "inc": [],
@@ -67,6 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=search",
       "+test=burst",
       "+test=counters",
       "+test=table_writes",

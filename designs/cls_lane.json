@@ -32,6 +32,7 @@
       "rtl/cls_shift_fifo.sv",
       "rtl/cls_xp_mem.sv",
       "rtl/cls_ctr_mem.sv",
+      "rtl/cls_counter_add.sv",
       "rtl/cls_bank_counter.sv",
       "rtl/cls_bank_config.sv",
       "rtl/cls_bank.sv",
@@ -43,6 +44,7 @@
       "rtl/cls_bridge_core.sv",
       "rtl/cls_ring_stop.sv",
       "rtl/cls_reset_ctrl.sv",
+      "rtl/cls_chain_stage.sv",
       "rtl/cls_top.sv",
       "tb/cls_tb_pkg.sv",
       "tb/cls_tb_model_pkg.sv",
@@ -56,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=search",
       "+test=burst",
       "+test=counters",
       "+test=table_writes",

@@ -8,18 +8,16 @@ module cls_bank
   input  logic clk,
   input  logic rst_n,
 
-  // Requests from each lane's branch stage
-  input  logic [LANES-1:0] req_valid,
-  input  logic [LANES-1:0][GROUP_W-1:0] req_group,
+  // Requests from each lane's branch stage, decoded there for this bank
+  input  logic [LANES-1:0] req_push,
   input  logic [LANES-1:0][ROW_W-1:0] req_row,
   input  logic [LANES-1:0][KEY_W-1:0] req_key,
   input  logic [LANES-1:0][LEN_W-1:0] req_len,
   input  logic [LANES-1:0][TAG_W-1:0] req_tag,
   output logic [LANES-1:0] credit,
 
-  // Response queue head
-  output logic rsp_valid,
-  output logic [1:0] rsp_lane,
+  // Oldest response, offered to the lane that it names
+  output logic [LANES-1:0] rsp_request,
   output logic [TAG_W-1:0] rsp_tag,
   output logic rsp_hit,
   output logic [PORTS_W-1:0] rsp_ports,
@@ -41,7 +39,7 @@ module cls_bank
 );
 
   localparam int ENTRY_W = ROW_W + KEY_W + LEN_W + TAG_W;
-  localparam int RSP_W = 2 + TAG_W + 1 + PORTS_W;
+  localparam int RSP_W = LANES + TAG_W + 1 + PORTS_W;
 
   logic init_active;
   logic [ROW_W-1:0] init_row;
@@ -56,12 +54,15 @@ module cls_bank
   logic grant_go;
   logic [ROW_W-1:0] granted_row;
   logic [2:0] rsp_count;
+  logic [2:0] rsp_pending;
   logic [2:0] ctr_count;
   logic rsp_room;
   logic ctr_room;
 
   logic [LANES-1:0] look;
   logic look_valid;
+  logic look_any;
+  logic [LANES-1:0] look_pop;
   logic [ENTRY_W-1:0] look_entry;
   logic [1:0] look_lane;
   logic [KEY_W-1:0] look_key;
@@ -70,7 +71,12 @@ module cls_bank
 
   logic [XP_WORD_W-1:0] xp_data;
   logic hit;
-  logic [RSP_W-1:0] rsp_entry;
+  logic [LANES-1:0] reply_lane;
+  logic reply_valid;
+  logic [TAG_W-1:0] reply_tag;
+  logic reply_hit;
+  logic [PORTS_W-1:0] reply_ports;
+  logic [3:0] queued;
   logic [RSP_W-1:0] rsp_head;
 
   logic xp_request;
@@ -104,7 +110,7 @@ module cls_bank
 
   // Queue two entries for each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_entry
-    assign entry_push[lane] = req_valid[lane] && (req_group[lane] == GROUP_W'(BANK / 2));
+    assign entry_push[lane] = req_push[lane];
 
     cls_shift_fifo #(
       .WIDTH(ENTRY_W),
@@ -122,7 +128,8 @@ module cls_bank
   end
 
   // Grant a lane unless configuration, initialization or a full queue holds it back
-  assign rsp_room = (rsp_count + 3'(look_valid)) < 3'd4;
+  assign rsp_pending = rsp_count + 3'(reply_valid);
+  assign rsp_room = (rsp_pending + 3'(look_valid)) < 3'd4;
   assign ctr_room = (ctr_count + 3'(look_valid)) < 3'd4;
   assign grant_go = !init_active && !xp_request && rsp_room && ctr_room && (|entry_ready);
   assign xp_accept = xp_request && !init_active;
@@ -152,20 +159,25 @@ module cls_bank
   end
 
   // Register the grant, which is also the freed entry's credit
+  // Register the grant twice, once for the compare and once for the entry queues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look <= '0;
+      look_pop <= '0;
+      look_any <= 1'b0;
     end
     else begin
       look <= grant_go ? grant : '0;
+      look_pop <= grant_go ? grant : '0;
+      look_any <= grant_go;
     end
   end
 
   assign credit = look;
 
   // Read the granted entry in the compare cycle and free it there
-  assign look_valid = |look;
-  assign entry_pop = look;
+  assign look_valid = look_any;
+  assign entry_pop = look_pop;
 
   always_comb begin
     look_entry = '0;
@@ -212,10 +224,29 @@ module cls_bank
     .read_data(xp_data)
   );
 
-  // Compare the key tag
+  // Compare the key tag and register the response beside the memory
   assign hit = xp_data[121] && (xp_data[63:0] == look_key);
-  assign rsp_entry = {look_lane, look_tag, hit, hit ? xp_data[111:64] : PORTS_W'(0)};
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_lane <= '0;
+      reply_valid <= 1'b0;
+    end
+    else begin
+      reply_lane <= look;
+      reply_valid <= look_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reply_tag <= look_tag;
+    reply_hit <= hit;
+    reply_ports <= hit ? xp_data[111:64] : PORTS_W'(0);
+  end
+
+  // Queue every response a cycle after its compare
+  // A taken response is always in the queue by the time its pop arrives,
+  // because the stage's taken pulse comes a cycle after it looked at the head.
   cls_shift_fifo #(
     .WIDTH(RSP_W),
     .DEPTH(4),
@@ -223,18 +254,35 @@ module cls_bank
   ) u_response (
     .clk(clk),
     .rst_n(rst_n),
-    .push(look_valid),
-    .push_data(rsp_entry),
+    .push(reply_valid),
+    .push_data({reply_lane, reply_tag, reply_hit, reply_ports}),
     .pop(|rsp_taken),
     .head(rsp_head),
     .count(rsp_count)
   );
 
-  assign rsp_valid = rsp_count != 3'd0;
-  assign rsp_lane = rsp_head[RSP_W-1:RSP_W-2];
-  assign rsp_tag = rsp_head[RSP_W-3:RSP_W-2-TAG_W];
-  assign rsp_hit = rsp_head[PORTS_W];
-  assign rsp_ports = rsp_head[PORTS_W-1:0];
+  // Offer the queue head, or the new response while the queue is empty
+  // The select is kept in four copies, one for the lane request and tag and
+  // one for each third of the bitmap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= '0;
+    end
+    else begin
+      queued <= {4{rsp_pending != 3'(|rsp_taken)}};
+    end
+  end
+
+  assign rsp_request = queued[0] ? rsp_head[RSP_W-1:RSP_W-LANES] : reply_lane;
+  assign rsp_tag = queued[0] ? rsp_head[RSP_W-LANES-1:RSP_W-LANES-TAG_W] : reply_tag;
+  assign rsp_hit = queued[0] ? rsp_head[PORTS_W] : reply_hit;
+
+  for (genvar third = 0; third < 3; third++) begin : g_ports
+    localparam int LOW = third * PORTS_W / 3;
+    localparam int HIGH = (third + 1) * PORTS_W / 3 - 1;
+
+    assign rsp_ports[HIGH:LOW] = queued[third + 1] ? rsp_head[HIGH:LOW] : reply_ports[HIGH:LOW];
+  end
 
   // Count hits with their count enable set
   cls_bank_counter u_counter (
@@ -286,6 +334,7 @@ module cls_bank
     .ctr_result_value(ctr_result_value)
   );
 
+  taken_from_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|rsp_taken) |-> rsp_count != 3'd0);
   one_rsp_taker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rsp_taken & (rsp_taken - 1'b1)) == '0);
 
 endmodule

@@ -139,8 +139,11 @@ module cls_bank_config
   end
 
   // Capture the request and later its read data
+  // An idle node loads every passing message, so that the wide capture does not
+  // wait for the decode. Only the message that it claims is kept, since busy
+  // rises with the claim.
   always_ff @(posedge clk) begin
-    if (claim) begin
+    if (!busy) begin
       tag <= cfg_in_tag;
       addr <= cfg_in_addr;
       data <= cfg_in_data;
@@ -156,7 +159,7 @@ module cls_bank_config
   end
 
   always_ff @(posedge clk) begin
-    if (claim) begin
+    if (!busy) begin
       if (xp_owned && xp_bad) begin
         status <= STATUS_BAD_ADDRESS;
       end
@@ -197,8 +200,10 @@ module cls_bank_config
     end
   end
 
+  // Select by the incoming valid alone, because a claimed message sends nothing
+  // in its slot and its output fields are never looked at.
   always_ff @(posedge clk) begin
-    if (pass) begin
+    if (cfg_in_valid) begin
       cfg_out_reply <= cfg_in_reply;
       cfg_out_tag <= cfg_in_tag;
       cfg_out_op <= cfg_in_op;

@@ -24,6 +24,8 @@ module cls_bank_counter
 );
 
   localparam int ENTRY_W = ROW_W + LEN_W;
+  localparam int COPIES = 4;
+  localparam int SLICE = CTR_WORD_W / COPIES;
 
   logic [1:0] phase;
   logic [ENTRY_W-1:0] head;
@@ -40,15 +42,24 @@ module cls_bank_counter
   logic [ROW_W-1:0] a_row;
   logic b_valid;
   logic [ROW_W-1:0] b_row;
+  logic ring_same_row;
+  logic queue_same_row;
+  logic forward;
+  logic update;
+  logic keep;
   logic now_valid;
   logic now_ring;
-  logic now_clear;
   logic now_forward;
   logic [LEN_W-1:0] now_len;
+  logic [COPIES-1:0] add_memory;
+  logic [COPIES-1:0] add_forward;
+  logic [COPIES-1:0] keep_memory;
+  logic [COPIES-1:0] keep_forward;
 
   logic [CTR_WORD_W-1:0] read_data;
   logic [CTR_WORD_W-1:0] source;
-  logic [CTR_WORD_W-1:0] sum;
+  logic [CTR_WORD_W-1:0] sum_memory;
+  logic [CTR_WORD_W-1:0] sum_forward;
   logic [CTR_WORD_W-1:0] result;
   logic [CTR_WORD_W-1:0] result_q;
 
@@ -117,19 +128,34 @@ module cls_bank_counter
     end
   end
 
+  // Compare both row sources with A's row, then pick by the operation taken
+  assign ring_same_row = ring_row == a_row;
+  assign queue_same_row = head_row == a_row;
+  assign forward = phase == 2'd1 && select_valid && a_valid && (ring_request ? ring_same_row : queue_same_row);
+  assign update = !take_ring && !init_active;
+  assign keep = take_ring && !ring_clear && !init_active;
+
   // Register the selected operation for the next cycle, which computes its result
+  // Each result select is registered in four copies of 16 bits each, so that no
+  // select net drives the whole word behind the adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now_valid <= 1'b0;
       now_ring <= 1'b1;
-      now_clear <= 1'b1;
       now_forward <= 1'b0;
+      add_memory <= '0;
+      add_forward <= '0;
+      keep_memory <= '0;
+      keep_forward <= '0;
     end
     else begin
       now_valid <= select_valid;
       now_ring <= take_ring || init_active;
-      now_clear <= ring_clear || init_active;
-      now_forward <= phase == 2'd1 && select_valid && a_valid && (select_row == a_row);
+      now_forward <= forward;
+      add_memory <= {COPIES{update && !forward}};
+      add_forward <= {COPIES{update && forward}};
+      keep_memory <= {COPIES{keep && !forward}};
+      keep_forward <= {COPIES{keep && forward}};
     end
   end
 
@@ -137,23 +163,30 @@ module cls_bank_counter
     now_len <= head_len;
   end
 
-  // Take A's result in place of the memory data when B reads the same row before A's write
-  assign source = now_forward ? result_q : read_data;
+  // Add to both candidates, then take A's result in place of the memory data when B reads the same row before A's write
+  cls_counter_add u_add_memory (
+    .value(read_data),
+    .len(now_len),
+    .sum(sum_memory)
+  );
 
-  assign sum[PKT_W-1:0] = source[PKT_W-1:0] + 1'b1;
-  assign sum[CTR_WORD_W-1:PKT_W] = source[CTR_WORD_W-1:PKT_W] + BYTES_W'(now_len);
+  cls_counter_add u_add_forward (
+    .value(result_q),
+    .len(now_len),
+    .sum(sum_forward)
+  );
 
-  always_comb begin
-    if (!now_ring) begin
-      result = sum;
-    end
-    else if (now_clear) begin
-      result = '0;
-    end
-    else begin
-      result = source;
-    end
+  // A clear and initialization leave every select low, so the result is zero
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_result
+    localparam int LOW = copy * SLICE;
+
+    assign result[LOW+SLICE-1:LOW] = ({SLICE{add_memory[copy]}} & sum_memory[LOW+SLICE-1:LOW])
+                                   | ({SLICE{add_forward[copy]}} & sum_forward[LOW+SLICE-1:LOW])
+                                   | ({SLICE{keep_memory[copy]}} & read_data[LOW+SLICE-1:LOW])
+                                   | ({SLICE{keep_forward[copy]}} & result_q[LOW+SLICE-1:LOW]);
   end
+
+  assign source = now_forward ? result_q : read_data;
 
   // Keep A's result through its write in phase 2 and B's through phase 3
   always_ff @(posedge clk) begin

@@ -20,16 +20,14 @@ module cls_req_stage
   input  logic [GROUP_W-1:0] req_b_bank,
   input  logic [ROW_W-1:0] req_b_row,
 
-  // Branch toward the banks
-  output logic [KEY_W-1:0] key,
-  output logic [LEN_W-1:0] len,
-  output logic [TAG_W-1:0] tag,
-  output logic a_valid,
-  output logic [GROUP_W-1:0] a_bank,
-  output logic [ROW_W-1:0] a_row,
-  output logic b_valid,
-  output logic [GROUP_W-1:0] b_bank,
-  output logic [ROW_W-1:0] b_row,
+  // Branch toward the banks, one copy for each pair of column groups
+  output logic [GROUPS/2-1:0][KEY_W-1:0] key,
+  output logic [GROUPS/2-1:0][LEN_W-1:0] len,
+  output logic [GROUPS/2-1:0][TAG_W-1:0] tag,
+  output logic [GROUPS/2-1:0][ROW_W-1:0] a_row,
+  output logic [GROUPS/2-1:0][ROW_W-1:0] b_row,
+  output logic [GROUPS-1:0] a_push,
+  output logic [GROUPS-1:0] b_push,
 
   // Credits from the banks, back to the lane
   input  logic [GROUPS-1:0] bank_crd_a,
@@ -38,37 +36,45 @@ module cls_req_stage
   output logic [GROUPS-1:0] crd_b
 );
 
-  logic [GROUPS-1:0] on_branch;
-  logic a_here;
-  logic b_here;
-
-  // Keep only candidates whose group lies on this branch
-  for (genvar group = 0; group < GROUPS; group++) begin : g_branch
-    assign on_branch[group] = group >= FIRST_GROUP && group <= LAST_GROUP;
-  end
-
-  assign a_here = on_branch[req_a_bank];
-  assign b_here = on_branch[req_b_bank];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
+  // Decode each candidate's column group before the register
+  // The bank then loads its queue entry straight from the registered bit.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_push
+    if (group >= FIRST_GROUP && group <= LAST_GROUP) begin : g_here
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          a_push[group] <= 1'b0;
+          b_push[group] <= 1'b0;
+        end
+        else begin
+          a_push[group] <= req_a_valid && req_a_bank == GROUP_W'(group);
+          b_push[group] <= req_b_valid && req_b_bank == GROUP_W'(group);
+        end
+      end
     end
-    else begin
-      a_valid <= req_a_valid && a_here;
-      b_valid <= req_b_valid && b_here;
+    else begin : g_away
+      assign a_push[group] = 1'b0;
+      assign b_push[group] = 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    key <= req_key;
-    len <= req_len;
-    tag <= req_tag;
-    a_bank <= req_a_bank;
-    a_row <= req_a_row;
-    b_bank <= req_b_bank;
-    b_row <= req_b_row;
+  // Copy the request for each pair of groups, so that no copy feeds more than four banks
+  for (genvar pair = 0; pair < GROUPS / 2; pair++) begin : g_copy
+    if (2 * pair + 1 >= FIRST_GROUP && 2 * pair <= LAST_GROUP) begin : g_here
+      always_ff @(posedge clk) begin
+        key[pair] <= req_key;
+        len[pair] <= req_len;
+        tag[pair] <= req_tag;
+        a_row[pair] <= req_a_row;
+        b_row[pair] <= req_b_row;
+      end
+    end
+    else begin : g_away
+      assign key[pair] = '0;
+      assign len[pair] = '0;
+      assign tag[pair] = '0;
+      assign a_row[pair] = '0;
+      assign b_row[pair] = '0;
+    end
   end
 
   // Register the credits of this branch's groups

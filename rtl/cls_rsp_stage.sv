@@ -11,8 +11,7 @@ module cls_rsp_stage
   input  logic rst_n,
 
   // Response queue heads of one bank group parity, by column group
-  input  logic [GROUPS-1:0] bank_valid,
-  input  logic [GROUPS-1:0][1:0] bank_lane,
+  input  logic [GROUPS-1:0][LANES-1:0] bank_request,
   input  logic [GROUPS-1:0][TAG_W-1:0] bank_tag,
   input  logic [GROUPS-1:0] bank_hit,
   input  logic [GROUPS-1:0][PORTS_W-1:0] bank_ports,
@@ -37,7 +36,7 @@ module cls_rsp_stage
 
   // Offer heads for this lane, skipping a bank taken in the last cycle
   for (genvar index = 0; index < N; index++) begin : g_request
-    assign request[index] = bank_valid[FIRST_GROUP + index] && (bank_lane[FIRST_GROUP + index] == 2'(LANE)) && !taken_here[index];
+    assign request[index] = bank_request[FIRST_GROUP + index][LANE] && !taken_here[index];
   end
 
   cls_rr_arbiter #(

@@ -16,12 +16,16 @@ module cls_shift_fifo #(
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [WIDTH-1:0] behind [DEPTH];
+  logic [DEPTH-1:0] load_held;
+  logic [DEPTH-1:0] load_popped;
   logic [COUNT_W-1:0] kept;
 
   // Count the entries that stay after a pop
   assign kept = pop ? count - 1'b1 : count;
 
   // Shift toward the head, append behind the last kept entry
+  // The push slot is decoded for both outcomes of the pop, so that a late pop
+  // only picks between two ready values at each entry.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     if (index < DEPTH - 1) begin : g_inner
       assign behind[index] = entry[index + 1];
@@ -30,12 +34,15 @@ module cls_shift_fifo #(
       assign behind[index] = entry[index];
     end
 
+    assign load_held[index] = push && count == COUNT_W'(index);
+    assign load_popped[index] = push && count == COUNT_W'(index + 1);
+
     always_ff @(posedge clk) begin
-      if (push && kept == COUNT_W'(index)) begin
-        entry[index] <= push_data;
+      if (pop) begin
+        entry[index] <= load_popped[index] ? push_data : behind[index];
       end
-      else if (pop) begin
-        entry[index] <= behind[index];
+      else if (load_held[index]) begin
+        entry[index] <= push_data;
       end
     end
   end

@@ -106,7 +106,9 @@ module cls_top
 
   // Resets
   logic [BANKS-1:0] bank_rst_n;
-  logic [LANES-1:0] net_rst_n;
+  logic [LANES-1:0][1:0] branch_rst_n;
+  logic [LANES-1:0] merge_rst_n;
+  logic [LANES+1:0] chain_rst_n;
   logic status_rst_n;
   logic bridge_rst_n;
   logic [LANES-1:0] lane_rst_n;
@@ -148,24 +150,21 @@ module cls_top
   logic [LANES-1:0][CFG_DATA_W-1:0] lane_cfg_out_data;
   logic [LANES-1:0][7:0] lane_scan_out;
 
-  // Request branch stages, branch 0 west and 1 east
-  logic [LANES-1:0][1:0][KEY_W-1:0] stage_key;
-  logic [LANES-1:0][1:0][LEN_W-1:0] stage_len;
-  logic [LANES-1:0][1:0][TAG_W-1:0] stage_tag;
-  logic [LANES-1:0][1:0] stage_a_valid;
-  logic [LANES-1:0][1:0][GROUP_W-1:0] stage_a_bank;
-  logic [LANES-1:0][1:0][ROW_W-1:0] stage_a_row;
-  logic [LANES-1:0][1:0] stage_b_valid;
-  logic [LANES-1:0][1:0][GROUP_W-1:0] stage_b_bank;
-  logic [LANES-1:0][1:0][ROW_W-1:0] stage_b_row;
+  // Request branch stages, branch 0 west and 1 east, with a copy for each pair of groups
+  logic [LANES-1:0][1:0][GROUPS/2-1:0][KEY_W-1:0] stage_key;
+  logic [LANES-1:0][1:0][GROUPS/2-1:0][LEN_W-1:0] stage_len;
+  logic [LANES-1:0][1:0][GROUPS/2-1:0][TAG_W-1:0] stage_tag;
+  logic [LANES-1:0][1:0][GROUPS/2-1:0][ROW_W-1:0] stage_a_row;
+  logic [LANES-1:0][1:0][GROUPS/2-1:0][ROW_W-1:0] stage_b_row;
+  logic [LANES-1:0][1:0][GROUPS-1:0] stage_a_push;
+  logic [LANES-1:0][1:0][GROUPS-1:0] stage_b_push;
   logic [LANES-1:0][1:0][GROUPS-1:0] stage_crd_a;
   logic [LANES-1:0][1:0][GROUPS-1:0] stage_crd_b;
   logic [LANES-1:0][GROUPS-1:0] bank_crd_a;
   logic [LANES-1:0][GROUPS-1:0] bank_crd_b;
 
-  // Response queue heads by parity and column group
-  logic [1:0][GROUPS-1:0] head_valid;
-  logic [1:0][GROUPS-1:0][1:0] head_lane;
+  // Oldest responses by parity and column group
+  logic [1:0][GROUPS-1:0][LANES-1:0] head_request;
   logic [1:0][GROUPS-1:0][TAG_W-1:0] head_tag;
   logic [1:0][GROUPS-1:0] head_hit;
   logic [1:0][GROUPS-1:0][PORTS_W-1:0] head_ports;
@@ -177,6 +176,22 @@ module cls_top
   logic [LANES-1:0][1:0][1:0][TAG_W-1:0] rsp_tag;
   logic [LANES-1:0][1:0][1:0] rsp_hit;
   logic [LANES-1:0][1:0][1:0][PORTS_W-1:0] rsp_ports;
+
+  // Configuration chain registers between distant nodes, in chain order
+  logic [LANES+1:0] link_in_valid;
+  logic [LANES+1:0] link_in_sel;
+  logic [LANES+1:0] link_in_reply;
+  logic [LANES+1:0][CFG_TAG_W-1:0] link_in_tag;
+  logic [LANES+1:0][1:0] link_in_op;
+  logic [LANES+1:0][CFG_ADDR_W-1:0] link_in_addr;
+  logic [LANES+1:0][CFG_DATA_W-1:0] link_in_data;
+  logic [LANES+1:0] link_valid;
+  logic [LANES+1:0] link_sel;
+  logic [LANES+1:0] link_reply;
+  logic [LANES+1:0][CFG_TAG_W-1:0] link_tag;
+  logic [LANES+1:0][1:0] link_op;
+  logic [LANES+1:0][CFG_ADDR_W-1:0] link_addr;
+  logic [LANES+1:0][CFG_DATA_W-1:0] link_data;
 
   // Configuration chain from the bridge through the banks
   logic [BANKS:0] chain_valid;
@@ -219,7 +234,9 @@ module cls_top
     .clk(clk),
     .rst_n(rst_n),
     .bank_rst_n(bank_rst_n),
-    .net_rst_n(net_rst_n),
+    .branch_rst_n(branch_rst_n),
+    .merge_rst_n(merge_rst_n),
+    .chain_rst_n(chain_rst_n),
     .status_rst_n(status_rst_n),
     .bridge_rst_n(bridge_rst_n),
     .lane_rst_n(lane_rst_n),
@@ -466,7 +483,7 @@ module cls_top
       .LAST_GROUP(2 * lane)
     ) u_req_west (
       .clk(clk),
-      .rst_n(net_rst_n[lane]),
+      .rst_n(branch_rst_n[lane][0]),
       .req_key(lane_req_key[lane]),
       .req_len(lane_req_len[lane]),
       .req_tag(lane_req_tag[lane]),
@@ -479,12 +496,10 @@ module cls_top
       .key(stage_key[lane][0]),
       .len(stage_len[lane][0]),
       .tag(stage_tag[lane][0]),
-      .a_valid(stage_a_valid[lane][0]),
-      .a_bank(stage_a_bank[lane][0]),
       .a_row(stage_a_row[lane][0]),
-      .b_valid(stage_b_valid[lane][0]),
-      .b_bank(stage_b_bank[lane][0]),
       .b_row(stage_b_row[lane][0]),
+      .a_push(stage_a_push[lane][0]),
+      .b_push(stage_b_push[lane][0]),
       .bank_crd_a(bank_crd_a[lane]),
       .bank_crd_b(bank_crd_b[lane]),
       .crd_a(stage_crd_a[lane][0]),
@@ -496,7 +511,7 @@ module cls_top
       .LAST_GROUP(GROUPS - 1)
     ) u_req_east (
       .clk(clk),
-      .rst_n(net_rst_n[lane]),
+      .rst_n(branch_rst_n[lane][1]),
       .req_key(lane_req_key[lane]),
       .req_len(lane_req_len[lane]),
       .req_tag(lane_req_tag[lane]),
@@ -509,12 +524,10 @@ module cls_top
       .key(stage_key[lane][1]),
       .len(stage_len[lane][1]),
       .tag(stage_tag[lane][1]),
-      .a_valid(stage_a_valid[lane][1]),
-      .a_bank(stage_a_bank[lane][1]),
       .a_row(stage_a_row[lane][1]),
-      .b_valid(stage_b_valid[lane][1]),
-      .b_bank(stage_b_bank[lane][1]),
       .b_row(stage_b_row[lane][1]),
+      .a_push(stage_a_push[lane][1]),
+      .b_push(stage_b_push[lane][1]),
       .bank_crd_a(bank_crd_a[lane]),
       .bank_crd_b(bank_crd_b[lane]),
       .crd_a(stage_crd_a[lane][1]),
@@ -532,9 +545,8 @@ module cls_top
         .LAST_GROUP(2 * lane)
       ) u_rsp_west (
         .clk(clk),
-        .rst_n(net_rst_n[lane]),
-        .bank_valid(head_valid[parity]),
-        .bank_lane(head_lane[parity]),
+        .rst_n(branch_rst_n[lane][0]),
+        .bank_request(head_request[parity]),
         .bank_tag(head_tag[parity]),
         .bank_hit(head_hit[parity]),
         .bank_ports(head_ports[parity]),
@@ -552,9 +564,8 @@ module cls_top
         .LAST_GROUP(GROUPS - 1)
       ) u_rsp_east (
         .clk(clk),
-        .rst_n(net_rst_n[lane]),
-        .bank_valid(head_valid[parity]),
-        .bank_lane(head_lane[parity]),
+        .rst_n(branch_rst_n[lane][1]),
+        .bank_request(head_request[parity]),
         .bank_tag(head_tag[parity]),
         .bank_hit(head_hit[parity]),
         .bank_ports(head_ports[parity]),
@@ -570,7 +581,7 @@ module cls_top
     // Even banks answer on rsp_a, odd banks on rsp_b
     cls_rsp_merge u_merge_a (
       .clk(clk),
-      .rst_n(net_rst_n[lane]),
+      .rst_n(merge_rst_n[lane]),
       .west_valid(rsp_valid[lane][0][0]),
       .west_tag(rsp_tag[lane][0][0]),
       .west_hit(rsp_hit[lane][0][0]),
@@ -589,7 +600,7 @@ module cls_top
 
     cls_rsp_merge u_merge_b (
       .clk(clk),
-      .rst_n(net_rst_n[lane]),
+      .rst_n(merge_rst_n[lane]),
       .west_valid(rsp_valid[lane][1][0]),
       .west_tag(rsp_tag[lane][1][0]),
       .west_hit(rsp_hit[lane][1][0]),
@@ -605,9 +616,6 @@ module cls_top
       .rsp_hit(lane_rsp_b_hit[lane]),
       .rsp_ports(lane_rsp_b_ports[lane])
     );
-
-    // Select the lane for its own search keys and node words
-    assign lane_cfg_in_sel[lane] = (lane_cfg_in_addr[lane][16:14] == REGION_KEY || lane_cfg_in_addr[lane][16:14] == REGION_NODE) && (lane_cfg_in_addr[lane][13:12] == 2'(lane));
   end
 
   // Banks
@@ -615,8 +623,7 @@ module cls_top
     localparam int GROUP = bank / 2;
     localparam int PARITY = bank % 2;
 
-    logic [LANES-1:0] req_valid;
-    logic [LANES-1:0][GROUP_W-1:0] req_group;
+    logic [LANES-1:0] req_push;
     logic [LANES-1:0][ROW_W-1:0] req_row;
     logic [LANES-1:0][KEY_W-1:0] req_key;
     logic [LANES-1:0][LEN_W-1:0] req_len;
@@ -627,22 +634,21 @@ module cls_top
     // Take each lane's branch that passes this column group
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       localparam int BRANCH = (GROUP <= 2 * lane) ? 0 : 1;
+      localparam int PAIR = GROUP / 2;
 
-      assign req_key[lane] = stage_key[lane][BRANCH];
-      assign req_len[lane] = stage_len[lane][BRANCH];
-      assign req_tag[lane] = stage_tag[lane][BRANCH];
+      assign req_key[lane] = stage_key[lane][BRANCH][PAIR];
+      assign req_len[lane] = stage_len[lane][BRANCH][PAIR];
+      assign req_tag[lane] = stage_tag[lane][BRANCH][PAIR];
       assign taken[lane] = rsp_taken[lane][PARITY][BRANCH][GROUP];
 
       if (PARITY == 0) begin : g_even
-        assign req_valid[lane] = stage_a_valid[lane][BRANCH];
-        assign req_group[lane] = stage_a_bank[lane][BRANCH];
-        assign req_row[lane] = stage_a_row[lane][BRANCH];
+        assign req_push[lane] = stage_a_push[lane][BRANCH][GROUP];
+        assign req_row[lane] = stage_a_row[lane][BRANCH][PAIR];
         assign bank_crd_a[lane][GROUP] = credit[lane];
       end
       else begin : g_odd
-        assign req_valid[lane] = stage_b_valid[lane][BRANCH];
-        assign req_group[lane] = stage_b_bank[lane][BRANCH];
-        assign req_row[lane] = stage_b_row[lane][BRANCH];
+        assign req_push[lane] = stage_b_push[lane][BRANCH][GROUP];
+        assign req_row[lane] = stage_b_row[lane][BRANCH][PAIR];
         assign bank_crd_b[lane][GROUP] = credit[lane];
       end
     end
@@ -652,15 +658,13 @@ module cls_top
     ) u_bank (
       .clk(clk),
       .rst_n(bank_rst_n[bank]),
-      .req_valid(req_valid),
-      .req_group(req_group),
+      .req_push(req_push),
       .req_row(req_row),
       .req_key(req_key),
       .req_len(req_len),
       .req_tag(req_tag),
       .credit(credit),
-      .rsp_valid(head_valid[PARITY][GROUP]),
-      .rsp_lane(head_lane[PARITY][GROUP]),
+      .rsp_request(head_request[PARITY][GROUP]),
       .rsp_tag(head_tag[PARITY][GROUP]),
       .rsp_hit(head_hit[PARITY][GROUP]),
       .rsp_ports(head_ports[PARITY][GROUP]),
@@ -680,32 +684,69 @@ module cls_top
     );
   end
 
-  // Chain from the east bank through lanes 3 and 2
-  assign lane_cfg_in_valid[3] = chain_valid[BANKS];
-  assign lane_cfg_in_reply[3] = chain_reply[BANKS];
-  assign lane_cfg_in_tag[3] = chain_tag[BANKS];
-  assign lane_cfg_in_op[3] = chain_op[BANKS];
-  assign lane_cfg_in_addr[3] = chain_addr[BANKS];
-  assign lane_cfg_in_data[3] = chain_data[BANKS];
+  // Chain from the east bank through lanes 3 and 2, the status node, lanes 1 and 0 to the bridge
+  assign link_in_valid = {lane_cfg_out_valid[0], lane_cfg_out_valid[1], status_valid, lane_cfg_out_valid[2], lane_cfg_out_valid[3], chain_valid[BANKS]};
+  assign link_in_reply = {lane_cfg_out_reply[0], lane_cfg_out_reply[1], status_reply, lane_cfg_out_reply[2], lane_cfg_out_reply[3], chain_reply[BANKS]};
+  assign link_in_tag = {lane_cfg_out_tag[0], lane_cfg_out_tag[1], status_tag, lane_cfg_out_tag[2], lane_cfg_out_tag[3], chain_tag[BANKS]};
+  assign link_in_op = {lane_cfg_out_op[0], lane_cfg_out_op[1], status_op, lane_cfg_out_op[2], lane_cfg_out_op[3], chain_op[BANKS]};
+  assign link_in_addr = {lane_cfg_out_addr[0], lane_cfg_out_addr[1], status_addr, lane_cfg_out_addr[2], lane_cfg_out_addr[3], chain_addr[BANKS]};
+  assign link_in_data = {lane_cfg_out_data[0], lane_cfg_out_data[1], status_data, lane_cfg_out_data[2], lane_cfg_out_data[3], chain_data[BANKS]};
 
-  assign lane_cfg_in_valid[2] = lane_cfg_out_valid[3];
-  assign lane_cfg_in_reply[2] = lane_cfg_out_reply[3];
-  assign lane_cfg_in_tag[2] = lane_cfg_out_tag[3];
-  assign lane_cfg_in_op[2] = lane_cfg_out_op[3];
-  assign lane_cfg_in_addr[2] = lane_cfg_out_addr[3];
-  assign lane_cfg_in_data[2] = lane_cfg_out_data[3];
+  // Decode ahead of each register whether the next lane owns the request
+  for (genvar link = 0; link < LANES + 2; link++) begin : g_link
+    localparam int NEXT_LANE = (link == 0) ? 3 : (link == 1) ? 2 : (link == 3) ? 1 : (link == 4) ? 0 : -1;
+
+    if (NEXT_LANE >= 0) begin : g_to_lane
+      assign link_in_sel[link] = (link_in_addr[link][16:14] == REGION_KEY || link_in_addr[link][16:14] == REGION_NODE) && (link_in_addr[link][13:12] == 2'(NEXT_LANE));
+    end
+    else begin : g_to_node
+      assign link_in_sel[link] = 1'b0;
+    end
+
+    cls_chain_stage u_link (
+      .clk(clk),
+      .rst_n(chain_rst_n[link]),
+      .in_valid(link_in_valid[link]),
+      .in_sel(link_in_sel[link]),
+      .in_reply(link_in_reply[link]),
+      .in_tag(link_in_tag[link]),
+      .in_op(link_in_op[link]),
+      .in_addr(link_in_addr[link]),
+      .in_data(link_in_data[link]),
+      .out_valid(link_valid[link]),
+      .out_sel(link_sel[link]),
+      .out_reply(link_reply[link]),
+      .out_tag(link_tag[link]),
+      .out_op(link_op[link]),
+      .out_addr(link_addr[link]),
+      .out_data(link_data[link])
+    );
+  end
+
+  // Feed each lane from the register ahead of it
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_link
+    localparam int LINK = (lane == 3) ? 0 : (lane == 2) ? 1 : (lane == 1) ? 3 : 4;
+
+    assign lane_cfg_in_valid[lane] = link_valid[LINK];
+    assign lane_cfg_in_sel[lane] = link_sel[LINK];
+    assign lane_cfg_in_reply[lane] = link_reply[LINK];
+    assign lane_cfg_in_tag[lane] = link_tag[LINK];
+    assign lane_cfg_in_op[lane] = link_op[LINK];
+    assign lane_cfg_in_addr[lane] = link_addr[LINK];
+    assign lane_cfg_in_data[lane] = link_data[LINK];
+  end
 
   // Status node between lanes 2 and 1
   cls_status_node u_status (
     .clk(clk),
     .rst_n(status_rst_n),
     .init_done(init_done),
-    .cfg_in_valid(lane_cfg_out_valid[2]),
-    .cfg_in_reply(lane_cfg_out_reply[2]),
-    .cfg_in_tag(lane_cfg_out_tag[2]),
-    .cfg_in_op(lane_cfg_out_op[2]),
-    .cfg_in_addr(lane_cfg_out_addr[2]),
-    .cfg_in_data(lane_cfg_out_data[2]),
+    .cfg_in_valid(link_valid[2]),
+    .cfg_in_reply(link_reply[2]),
+    .cfg_in_tag(link_tag[2]),
+    .cfg_in_op(link_op[2]),
+    .cfg_in_addr(link_addr[2]),
+    .cfg_in_data(link_data[2]),
     .cfg_out_valid(status_valid),
     .cfg_out_reply(status_reply),
     .cfg_out_tag(status_tag),
@@ -713,21 +754,6 @@ module cls_top
     .cfg_out_addr(status_addr),
     .cfg_out_data(status_data)
   );
-
-  // Chain through lanes 1 and 0 back to the bridge
-  assign lane_cfg_in_valid[1] = status_valid;
-  assign lane_cfg_in_reply[1] = status_reply;
-  assign lane_cfg_in_tag[1] = status_tag;
-  assign lane_cfg_in_op[1] = status_op;
-  assign lane_cfg_in_addr[1] = status_addr;
-  assign lane_cfg_in_data[1] = status_data;
-
-  assign lane_cfg_in_valid[0] = lane_cfg_out_valid[1];
-  assign lane_cfg_in_reply[0] = lane_cfg_out_reply[1];
-  assign lane_cfg_in_tag[0] = lane_cfg_out_tag[1];
-  assign lane_cfg_in_op[0] = lane_cfg_out_op[1];
-  assign lane_cfg_in_addr[0] = lane_cfg_out_addr[1];
-  assign lane_cfg_in_data[0] = lane_cfg_out_data[1];
 
   // Ring reset
   cls_sync u_ring_reset_sync (
@@ -803,11 +829,11 @@ module cls_top
     .cfg_out_op(chain_op[0]),
     .cfg_out_addr(chain_addr[0]),
     .cfg_out_data(chain_data[0]),
-    .cfg_in_valid(lane_cfg_out_valid[0]),
-    .cfg_in_reply(lane_cfg_out_reply[0]),
-    .cfg_in_tag(lane_cfg_out_tag[0]),
-    .cfg_in_op(lane_cfg_out_op[0]),
-    .cfg_in_data(lane_cfg_out_data[0])
+    .cfg_in_valid(link_valid[LANES+1]),
+    .cfg_in_reply(link_reply[LANES+1]),
+    .cfg_in_tag(link_tag[LANES+1]),
+    .cfg_in_op(link_op[LANES+1]),
+    .cfg_in_data(link_data[LANES+1])
   );
 
 endmodule
