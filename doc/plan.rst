@@ -51,8 +51,9 @@ flops at the top. Each lane has eight chains of its own.
 
 Each reset input passes through a three-stage synchronizer in its own domain
 and then acts synchronously, because no ASAP7 scan flop has an asynchronous
-reset. The core reset reaches the banks one register after its synchronizer,
-and the lanes two registers after it. The top holds each lane's ``rst_n`` low
+reset. The core reset reaches the banks through a register for each quarter
+of the band and a register for each bank, so that no reset net crosses the
+whole band in one cycle, and the lanes two registers after the synchronizer. The top holds each lane's ``rst_n`` low
 until the banks have finished their part of the initialization pass, so that
 no lane takes a header before every table is clear.
 
@@ -60,11 +61,12 @@ no lane takes a header before every table is clear.
 Event after rst_n rises Cycles of clk
 ======================= =======================================================
 Synchronizer            3
-Bank reset ends         4
+Bank reset ends         5
 Bank initialization     256, one row of every bank memory a cycle
-Lane reset ends         262
+Lane reset ends         263
 Lane initialization     64, one word of every node memory a cycle
-hdr_ready, INIT_DONE    about 330, always below the specified 400
+hdr_ready               329
+INIT_DONE               334, always below the specified 400
 ======================= =======================================================
 
 The bridge between the ring and the core has a side in each domain. Each side
@@ -130,9 +132,10 @@ Bank ``b`` is cross-product memory ``b`` with counter memory ``b``. Banks
 Request network. Each lane's request leaves its north edge once and splits
 into a west branch and an east branch. A branch holds one register stage
 placed midway along it. Column groups ``0`` to ``2L`` are on lane ``L``'s west
-branch and the others on its east branch. The stage's register feeds every
-bank on the branch, and the bank that a candidate names writes the request
-into its queue at the next edge.
+branch and the others on its east branch. The stage keeps one copy of the
+request for each pair of column groups, so that a copy feeds at most four
+banks, and decodes each bank's match ahead of its register. The bank that a
+candidate names loads the request into its queue at the next edge.
 
 Bank queue and grant. A bank keeps two entries for each lane. Each cycle it
 grants the oldest entry of one lane, round robin over the lanes with an entry,
@@ -143,8 +146,10 @@ entry's credit is registered at the bank and returns to the lane over the
 same branch stage, so a credit comes back six edges after the request that
 spent it at the earliest.
 
-Response network. A bank writes each response into its four-entry response
-queue. For each lane, bank parity (even or odd) and branch, a stage register
+Response network. A bank registers each compare result beside its memory
+and loads it into its four-entry response queue a cycle later. While the
+queue is empty the bank offers the register directly, so the load adds no
+cycle. For each lane, bank parity (even or odd) and branch, a stage register
 midway along the branch takes one response a cycle from the banks of that
 parity on the branch whose queue head is for that lane, round robin, and sends the bank a registered taken
 pulse. A bank taken in one cycle is not offered in the next, since its head
@@ -161,14 +166,17 @@ read data is valid in the cycle after the read. In that cycle the adder adds
 one packet and the length, a READ keeps the value and a READ_CLEAR makes
 zero, and the result is registered for the write. Operation B reads before
 A's write, so when B's row equals A's, B takes A's registered result through
-a forwarding multiplexer in place of the memory's data. The add and the
-multiplexer fit in one cycle. Operation A of the next frame reads after both
+a forwarding multiplexer in place of the memory's data. To fit one cycle,
+both candidates are added in parallel and the forwarding select, computed a
+cycle ahead and registered in copies, picks a sum after the adders. Operation A of the next frame reads after both
 writes and needs no forwarding.
 
 Configuration chain. Requests and replies travel one register a node (two in
 a lane) along a core-clock chain: the bridge, banks 0 to 15 from west to east, lane 3, lane 2,
 the status node in the middle of the band's south edge, lane 1, lane 0, and
-back to the bridge. A node takes a request that it owns and later sends the
+back to the bridge. A register of the top sits on each long hop between
+them (bank 15 to lane 3, between the lanes and the status node, and lane 0
+to the bridge). A node takes a request that it owns and later sends the
 reply onward, and passes everything else. A request that comes back to the
 bridge unclaimed gets BAD_ADDRESS.
 
