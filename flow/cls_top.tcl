@@ -54,6 +54,16 @@ set signal_rc_layer M5
 set place_density 0.45
 set setup_margin 0
 
+# Placement regions. The strip between the lanes and the band holds the
+# merge of each lane under its response pins and, above that, the stage of
+# each branch. A stage sits a little nearer the lane than midway, because the
+# lane's side of a hop has less time than the bank's. Each bank's logic takes
+# the channel that its memories' pins face, from just below the band.
+set merge_height 5.4
+set bank_overhang 4.32
+set stage_fraction 0.45
+set region_fill 0.33
+
 # Stage whose layout sign-off takes
 set abstract_source 6_placed
 
@@ -146,4 +156,198 @@ proc build_level_grid {} {
 
     define_pdn_grid -name lanes -voltage_domains CORE -macro -cells cls_lane
     add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# Give each group the combinational cells whose every load it already holds,
+# with the pins of the blocks in seeds counted by the rule in pin_owner
+proc claim_cones {owner_name pin_owner seeds} {
+    upvar $owner_name owner
+    set queue [concat [array names owner] $seeds]
+    while {[llength $queue]} {
+        set next {}
+        foreach inst $queue {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set cell [$driver getInst]
+                    set master [$cell getMaster]
+                    if {[info exists owner($cell)] || [$master isBlock] || [$master isSequential]} continue
+                    set group [cone_owner $cell owner $pin_owner]
+                    if {$group ne ""} {
+                        set owner($cell) $group
+                        lappend next $cell
+                    }
+                }
+            }
+        }
+        set queue $next
+    }
+}
+
+# The one group that holds every load of a cell, or nothing
+proc cone_owner {cell owner_name pin_owner} {
+    upvar $owner_name owner
+    set group ""
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            return ""
+        }
+        foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[info exists owner($inst)]} {
+                set load_group $owner($inst)
+            } else {
+                set load_group [$pin_owner $load]
+            }
+            if {$load_group eq "" || ($group ne "" && $load_group ne $group)} {
+                return ""
+            }
+            set group $load_group
+        }
+    }
+    return $group
+}
+
+# A lane's response and credit inputs belong to its merge
+proc lane_pin_owner {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^u_lane([0-9])$} [$inst getName] -> lane] && [regexp {^(rsp|crd)_} $pin]} {
+        return merge$lane
+    }
+    return ""
+}
+
+# Centre of a box, as {x y} in microns
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+# Mean x of the pins of a lane whose names match
+proc pin_centre {inst pattern} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+        set sum [expr {$sum + [lindex [box_centre [$iterm getBBox]] 0]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# The edge of a memory that its signal pins are on, as an x in microns
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set sum [expr {$sum + [lindex [box_centre [$iterm getBBox]] 0]}]
+        incr count
+    }
+    set middle [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    if {$sum / $count < $middle} {
+        return [expr {[$box xMin] / 1000.0}]
+    }
+    return [expr {[$box xMax] / 1000.0}]
+}
+
+# Make an inclusive region with its group, and put the cells in it
+proc make_region {name x0 y0 x1 y1 cells} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
+        [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}]
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    foreach inst $cells {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    puts [format "place: region %-11s %4d cells %6.1f um2 in %6.1f x %5.1f um at %6.1f %6.1f, %2.0f%% full" \
+        $name [llength $cells] $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0 \
+        [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+# Hold each lane's branch stages and merge, and each bank's logic, in their
+# places in the strip and the band
+proc place_level_regions {} {
+    global merge_height bank_overhang stage_fraction region_fill core_area
+    set block [ord::get_db_block]
+    lassign $core_area core_x0 core_y0 core_x1 core_y1
+
+    # Group the registers by name
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^g_lane\[([0-9])\]\.(g_parity\[[01]\]\.u_rsp|u_req)_(west|east)\.} $name -> lane - branch]} {
+            set owner($inst) $branch$lane
+        } elseif {[regexp {^g_lane\[([0-9])\]\.u_merge} $name -> lane]} {
+            set owner($inst) merge$lane
+        } elseif {[regexp {^g_bank\[([0-9]+)\]\.} $name -> bank]} {
+            set owner($inst) bank$bank
+            if {[[$inst getMaster] isBlock]} {
+                lappend memories($bank) $inst
+            }
+        } elseif {[regexp {^u_lane([0-9])$} $name -> lane]} {
+            set lanes($lane) $inst
+        }
+    }
+    claim_cones owner lane_pin_owner [lmap lane [array names lanes] { set lanes($lane) }]
+    foreach inst [array names owner] {
+        if {![[$inst getMaster] isBlock]} {
+            lappend cells($owner($inst)) $inst
+        }
+    }
+
+    # Find the strip between the lanes and the band
+    set strip_y0 0.0
+    foreach lane [array names lanes] {
+        set strip_y0 [expr {max($strip_y0, [[$lanes($lane) getBBox] yMax] / 1000.0)}]
+    }
+    set band_y0 $core_y1
+    foreach bank [array names memories] {
+        foreach memory $memories($bank) {
+            set band_y0 [expr {min($band_y0, [[$memory getBBox] yMin] / 1000.0)}]
+        }
+    }
+    set row 0.27
+    set merge_y0 [expr {$core_y0 + ceil(($strip_y0 - $core_y0) / $row + 4) * $row}]
+    set stage_y0 [expr {$merge_y0 + $merge_height}]
+    set bank_y0 [expr {$core_y0 + floor(($band_y0 - $bank_overhang - $core_y0) / $row) * $row}]
+    set stage_y1 [expr {$bank_y0 - $row}]
+
+    # Put each bank in the channel between its memories' pin edges
+    set west_end $core_x1
+    set east_end $core_x0
+    foreach bank [lsort -integer [array names memories]] {
+        set edges [lsort -real [lmap memory $memories($bank) { pin_edge $memory }]]
+        set x0 [lindex $edges 0]
+        set x1 [lindex $edges end]
+        make_region bank$bank $x0 $bank_y0 $x1 $core_y1 $cells(bank$bank)
+        set west_end [expr {min($west_end, ($x0 + $x1) / 2)}]
+        set east_end [expr {max($east_end, ($x0 + $x1) / 2)}]
+    }
+
+    # Put each stage along its branch, and each merge under the lane's response pins
+    foreach lane [lsort [array names lanes]] {
+        set request [pin_centre $lanes($lane) req_*]
+        foreach branch {west east} end [list $west_end $east_end] {
+            set name $branch$lane
+            set area 0.0
+            foreach inst $cells($name) {
+                set master [$inst getMaster]
+                set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+            }
+            set width [expr {$area / $region_fill / ($stage_y1 - $stage_y0)}]
+            set x [expr {$request + $stage_fraction * ($end - $request)}]
+            make_region $name [expr {$x - $width / 2}] $stage_y0 [expr {$x + $width / 2}] $stage_y1 $cells($name)
+        }
+        set x [pin_centre $lanes($lane) rsp_*]
+        make_region merge$lane [expr {$x - 10}] $merge_y0 [expr {$x + 10}] $stage_y0 $cells(merge$lane)
+    }
 }

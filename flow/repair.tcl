@@ -6,6 +6,20 @@ load_stage 5_spares
 check_constraints
 estimate_parasitics -placement
 
+# Release the placement regions once the cells stand in them. A buffer that
+# repair adds would join the group of the net it serves and be legalized into
+# that region, away from the wire it drives.
+set regions [[ord::get_db_block] getRegions]
+foreach region $regions {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+if {[llength $regions]} {
+    puts "repair: released [llength $regions] placement regions"
+}
+
 # Lift the case analysis on scan_en while repairing, since repair leaves
 # constant nets alone and scan_en needs a buffer tree to every scan flop
 unset_case_analysis [get_ports scan_en]
