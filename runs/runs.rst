@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup slack at the slow corner,
+with 5% derates and 20 ps of uncertainty; hold, overflow and DRC are not
+measured before routing. Area is the placed cell area without macros and
+taps. The record of each run that decided something is named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (placed)
+     - Record
+   * - cls_lane
+     - 3aee4ea
+     - placement
+     - +1.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,941
+     - lane_placement_first
+   * - cls_top
+     - 3aee4ea
+     - placement
+     - -98.9
+     - -9,115
+     - not run
+     - not run
+     - not run
+     - 120,325
+     - top_placement
+   * - cls_top
+     - 233bc46
+     - placement
+     - -90.4
+     - -1,204
+     - not run
+     - not run
+     - not run
+     - 114,819
+     - top_placement
+   * - cls_top
+     - f03ba2c
+     - placement
+     - -111.3
+     - -2,678
+     - not run
+     - not run
+     - not run
+     - 131,853
+     - top_placement
+   * - cls_top
+     - e5e77bf
+     - placement
+     - +17.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 122,860
+     - top_placement
