@@ -351,3 +351,35 @@ proc place_level_regions {} {
         make_region merge$lane [expr {$x - 10}] $merge_y0 [expr {$x + 10}] $stage_y0 $cells(merge$lane)
     }
 }
+
+# Reserve spare clusters in the south margin for the double-miss status bit:
+# one beside each lane's result pins for the first register stage, one in
+# the middle under the status node for the sticky flop, and one halfway
+# between each pair of them for the buffers that carry the bits.
+proc level_spare_spots {block dbu} {
+    set core [$block getCoreArea]
+    set y [expr {[$core yMin] + round(0.27 * $dbu)}]
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match u_lane* [$inst getName]]} continue
+        set total 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {![string match res_* [[$iterm getMTerm] getName]]} continue
+            set box [$iterm getBBox]
+            incr total [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr count
+        }
+        lappend lanes [expr {$total / $count}]
+    }
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set stops [lsort -integer [concat $lanes [list $middle]]]
+    set spots {}
+    foreach x $stops next [lrange $stops 1 end] {
+        lappend spots [list $x $y]
+        if {$next ne ""} {
+            lappend spots [list [expr {($x + $next) / 2}] $y]
+        }
+    }
+    return $spots
+}

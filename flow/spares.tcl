@@ -73,6 +73,13 @@ while {1} {
 }
 set spots [lrange $spots 0 [expr {$clusters - 1}]]
 
+# Add the clusters that the level reserves for a planned change
+if {[llength [info procs level_spare_spots]]} {
+    set reserved [level_spare_spots $block $dbu]
+    puts "spares: [llength $reserved] clusters reserved by the level"
+    set spots [concat $spots $reserved]
+}
+
 # Make the clusters. Inputs are tied low, gates keep dont_touch, and the flop
 # stays on the clock and scan enable so that the tree and the chains can take it.
 set clock_net [[$block findBTerm $clock_pin] getNet]
