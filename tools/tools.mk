@@ -108,3 +108,18 @@ check-floorplan-bad:
 	@cat build/check_floorplan_bad.log
 	@grep -q "^FAIL orientation" build/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the turned memory fails the check, as it should"
+
+# Reports on a placed level: timing reserves for the metal-only change,
+# bus hops of the band and a congestion estimate by global routing
+.PHONY: reserves-cls_lane reserves-cls_top hops-cls_top congestion-cls_top
+reserves-cls_lane: build/cls_lane/6_placed.odb flow/report_reserves.tcl
+	$(call tools_stage,report_reserves,cls_lane)
+
+reserves-cls_top: build/cls_top/6_placed.odb flow/report_reserves.tcl
+	$(call tools_stage,report_reserves,cls_top)
+
+hops-cls_top: build/cls_top/6_placed.odb flow/report_hops.tcl
+	$(call tools_stage,report_hops,cls_top)
+
+congestion-cls_top: build/cls_top/6_placed.odb flow/congestion.tcl
+	$(call tools_stage,congestion,cls_top)
