@@ -559,6 +559,106 @@ def rich_case(rng):
     return writes, headers, results
 
 
+def distinct_keys(rng, low, high, count=NODE_KEYS):
+    """Sorted keys in low..high with at least a few values between neighbours."""
+    span = high - low + 1
+    step = span // (count + 1)
+    keys = []
+    for j in range(count):
+        centre = low + (j + 1) * step
+        keys.append(centre + rng.randrange(-(step // 4), step // 4 + 1))
+    return keys
+
+
+def search_tables(rng):
+    """Keys in every node and level-three words beside them.
+
+    Lane 0 gets level-two keys on every field and words at children 1, 3 and
+    5 of each node, so that every key separates a loaded word from an empty
+    one. The other lanes share the fields between them: each lane has
+    level-two keys and one word a node on its own fields, and on the rest
+    only level-one keys with a word at child 6 of each node, since empty
+    level-two nodes send every value there. An empty word gives class zero."""
+    writes = []
+    probes = [[[] for _ in range(FIELDS)] for _ in range(LANES)]
+    pool = list(range(1, 256))
+    for lane in range(LANES):
+        for field in range(FIELDS):
+            top = field_mask(field)
+            values = probes[lane][field]
+            full = lane == 0 or field % (LANES - 1) == lane - 1
+            level_one = distinct_keys(rng, 1, top)
+            level_two = []
+            for node in range(FANOUT):
+                low = 0 if node == 0 else level_one[node - 1]
+                high = top if node == NODE_KEYS else level_one[node] - 1
+                level_two.append(distinct_keys(rng, low + 1, high))
+
+            # Level-three words first, children before parents
+            for node in range(FANOUT):
+                if lane == 0:
+                    children = (1, 3, 5)
+                elif full:
+                    children = (1 + 2 * ((node + field + lane) % 3),)
+                else:
+                    children = (NODE_KEYS,)
+                node_low = 0 if node == 0 else level_one[node - 1]
+                node_high = top if node == NODE_KEYS else level_one[node] - 1
+                keys = [node_low] + level_two[node] + [node_high + 1] if full else None
+                for child in children:
+                    if full:
+                        low = keys[child]
+                        high = keys[child + 1] - 1
+                    else:
+                        low = node_low
+                        high = node_high
+                    inner = distinct_keys(rng, low + 1, high)
+                    rng.shuffle(pool)
+                    leaves = pool[:FANOUT]
+                    word = make_word(with_upper_garbage(rng, inner, field), leaves, rng.randrange(256))
+                    writes.extend(word_writes(lane, field, node * 8 + child, word))
+                    for key in inner:
+                        values.extend((key - 1, key))
+                    values.extend((low, high, rng.randint(low, high)))
+
+            # Level two by key, the lower keys in rising node order and the upper
+            # ones in falling order, so that a write that also lands in another
+            # node leaves a key that lookups can see
+            if full:
+                for key in range(NODE_KEYS):
+                    nodes = range(FANOUT) if key < NODE_KEYS // 2 else reversed(range(FANOUT))
+                    for node in nodes:
+                        stored = with_upper_garbage(rng, [level_two[node][key]], field)[0]
+                        writes.append((key_address(lane, field, 1, node, key), stored))
+                        values.extend((level_two[node][key] - 1, level_two[node][key]))
+            for key, stored in enumerate(with_upper_garbage(rng, level_one, field)):
+                writes.append((key_address(lane, field, 0, 0, key), stored))
+                values.extend((level_one[key] - 1, level_one[key]))
+            values.extend((0, top))
+    return writes, probes
+
+
+def search_case(rng):
+    model = Classifier()
+    writes, probes = search_tables(rng)
+    for address, data in writes:
+        status, _ = model.request(WRITE, address, data)
+        assert status == OK
+    headers = []
+    for lane in range(LANES):
+        lists = []
+        for field in range(FIELDS):
+            values = sorted(set(value for value in probes[lane][field] if 0 <= value <= field_mask(field)))
+            rng.shuffle(values)
+            lists.append(values)
+        count = max(len(values) for values in lists)
+        for index in range(count):
+            values = [lists[field][index % len(lists[field])] for field in range(FIELDS)]
+            headers.append((lane, random_header(rng, values)))
+    results = [(lane, model.lookup(lane, header)) for lane, header in headers]
+    return writes, headers, results
+
+
 # Case files
 
 def hex_line(value, width):
@@ -621,8 +721,19 @@ def generate(out, command, seed=20260101, repeats=16, headers_per_lane=256):
                [header.pack() | (lane << 190) for lane, header in headers])
     write_case(os.path.join(out, "rich_res.hex"), command, 128,
                [result.pack() | (lane << 124) for lane, result in results])
+    rich_counts = (len(writes), len(headers))
+
+    # Keys in every node, one header a probe value
+    writes, headers, results = search_case(rng)
+    write_case(os.path.join(out, "search_load.hex"), command, 96,
+               [(address << 64) | data for address, data in writes])
+    write_case(os.path.join(out, "search_hdr.hex"), command, 192,
+               [header.pack() | (lane << 190) for lane, header in headers])
+    write_case(os.path.join(out, "search_res.hex"), command, 128,
+               [result.pack() | (lane << 124) for lane, result in results])
     return {"hash": len(vectors), "small_writes": len(tables["writes"]),
-            "rich_writes": len(writes), "rich_headers": len(headers)}
+            "rich_writes": rich_counts[0], "rich_headers": rich_counts[1],
+            "search_writes": len(writes), "search_headers": len(headers)}
 
 
 def main():

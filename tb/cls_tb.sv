@@ -17,7 +17,7 @@ module cls_tb;
   localparam int OUTSTANDING_LIMIT = 32;
   localparam real RING_PERIOD_NS = 4.0;
   localparam real RING_OFFSET_NS = 1.3;
-  localparam int CASE_DEPTH = 1024;
+  localparam int CASE_DEPTH = 4096;
 
   // Run options
   string test_name;
@@ -1252,6 +1252,51 @@ module cls_tb;
     read_counters();
   endtask
 
+  // Keys in every node of every field and lane, probed on both sides of each key
+  task automatic test_search();
+    int count;
+    int lane;
+    int id;
+    pending_t entry;
+    load_tables("tests/cases/search_load.hex");
+    model.versions_settle();
+
+    // Read back a level-one key of every field, and one key a node on lane 0
+    for (lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < FIELDS; field++) begin
+        id = ring_post(OP_READ, key_address(lane, field, 0, 0, (lane + field) % NODE_KEYS), '0, EXP_MODEL);
+        for (int node = 0; node < FANOUT && lane == 0; node++) begin
+          id = ring_post(OP_READ, key_address(lane, field, 1, node, (node + lane + field) % NODE_KEYS), '0,
+                         EXP_MODEL);
+        end
+      end
+    end
+    ring_drain();
+    note("key registers read back");
+
+    // Probe values from the reference model, all lanes at once
+    count = read_headers("tests/cases/search_hdr.hex", "tests/cases/search_res.hex");
+    for (int i = 1; i <= count; i++) begin
+      lane = int'(header_image[i][191:190]);
+      entry.header = unpack_header(header_image[i]);
+      entry.has_file = 1;
+      entry.file_result = unpack_result(result_image[i]);
+      header_queue[lane].push_back(entry);
+    end
+    for (lane = 0; lane < LANES; lane++) begin
+      valid_percent[lane] = 100;
+      ready_percent[lane] = 90;
+    end
+    lanes_drain();
+    note($sformatf("%0d probe headers checked", count));
+
+    // Random values through the same tables
+    rule_percent = 0;
+    traffic_start(100, 100);
+    wait_cycles(600);
+    lanes_drain();
+  endtask
+
   // Bursts, gaps and result back pressure
   task automatic test_burst();
     setup_small();
@@ -1348,6 +1393,69 @@ module cls_tb;
     ring_drain();
   endtask
 
+  // Write one counted rule in each bank, in rows that no other rule uses
+  logic [63:0] bank_key [BANKS];
+  int bank_counter_row [BANKS];
+
+  task automatic counted_rule_per_bank();
+    logic [63:0] key;
+    logic [15:0] hash_a;
+    logic [15:0] hash_b;
+    logic [255:0] word;
+    int bank;
+    int row;
+    int other;
+    int other_row;
+    int found;
+    bit used;
+    for (int target = 0; target < BANKS; target++) begin
+      found = 0;
+      for (int tries = 0; tries < 4000 && !found; tries++) begin
+        for (int field = 0; field < FIELDS; field++) begin
+          word = model.shadow_word[0][field][ZERO_NODE];
+          key[8 * field +: 8] = word[192 + 8 * $urandom_range(FANOUT - 1) +: 8];
+        end
+        hash_a = key_crc(key, HASH_A_POLY);
+        hash_b = key_crc(key, HASH_B_POLY);
+        if (target % 2 == 0) begin
+          bank = 2 * int'(hash_a[2:0]);
+          row = int'(hash_a[10:3]);
+          other = 2 * int'(hash_b[2:0]) + 1;
+          other_row = int'(hash_b[10:3]);
+        end else begin
+          bank = 2 * int'(hash_b[2:0]) + 1;
+          row = int'(hash_b[10:3]);
+          other = 2 * int'(hash_a[2:0]);
+          other_row = int'(hash_a[10:3]);
+        end
+        if (bank == target && model.shadow_row[bank][row] == '0 && model.shadow_row[other][other_row] == '0) begin
+          found = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("no free key found for bank %0d", target));
+        return;
+      end
+
+      // A counter row that no rule in the bank counts into
+      for (int counter_row = 255; counter_row >= 0; counter_row--) begin
+        used = 0;
+        for (int r = 0; r < ROWS; r++) begin
+          if (model.shadow_row[target][r][121] && int'(model.shadow_row[target][r][119:112]) == counter_row) begin
+            used = 1;
+          end
+        end
+        if (!used) begin
+          bank_counter_row[target] = counter_row;
+          break;
+        end
+      end
+      bank_key[target] = key;
+      write_row(target, row, make_row(key, {16'(target), $urandom()}, 8'(bank_counter_row[target]), 1'b1, 1'b1,
+                                      6'h0));
+    end
+  endtask
+
   // Counter reads and clears against updates of the same row
   task automatic test_counters();
     int rule;
@@ -1437,6 +1545,26 @@ module cls_tb;
     lanes_drain();
     read_counters();
     note("keys in both candidates counted");
+
+    // A counted rule in every bank, hit in bursts and read back exactly
+    counted_rule_per_bank();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int n = 0; n < 6; n++) begin
+          header_queue[lane].push_back('{header: model.header_for_key(lane, bank_key[bank]), has_file: 0,
+                                         file_result: '0});
+        end
+      end
+      wait_cycles(12);
+    end
+    lanes_drain();
+    wait_cycles(400);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      id = ring_post(OP_READ_CLEAR, counter_address(bank, bank_counter_row[bank]), '0, EXP_MODEL);
+    end
+    ring_drain();
+    read_counters(0);
+    note("bursts on every bank counted");
 
     // Move a counted rule to its other candidate under traffic
     rule = movable_rule(bank_from, row_from, bank_to, row_to, 0);
@@ -1586,6 +1714,19 @@ module cls_tb;
       id = ring_post(OP_READ, row_address(bank ^ 1, bank * 16 + 3, 1), '0, EXP_MODEL);
     end
     ring_drain();
+
+    // Stage part 0 on every bank before any part 1, so other banks' parts pass each staged one
+    for (int bank = 0; bank < BANKS; bank++) begin
+      id = ring_post(OP_WRITE, row_address(bank, 100 + 3 * bank, 0), {$urandom(), $urandom()}, EXP_MODEL);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      id = ring_post(OP_WRITE, row_address(bank, 100 + 3 * bank, 1), {$urandom(), $urandom()}, EXP_MODEL);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      id = ring_post(OP_READ, row_address(bank, 100 + 3 * bank, 0), '0, EXP_MODEL);
+      id = ring_post(OP_READ, row_address(bank, 100 + 3 * bank, 1), '0, EXP_MODEL);
+    end
+    ring_drain();
     note("level-three words and rows written and read");
 
     // Address errors
@@ -1620,6 +1761,14 @@ module cls_tb;
     id = ring_post(OP_WRITE, counter_address(4, 4), 64'h99, EXP_MODEL);
     id = ring_post(OP_READ, counter_address(4, 4) | 32'h0000_1000, '0, EXP_MODEL);
     id = ring_post(OP_READ, counter_address(4, 4) | 32'h0000_2000, '0, EXP_MODEL);
+    ring_drain();
+
+    // Opcodes that counters and rows refuse, on every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      id = ring_post(OP_WRITE, counter_address(bank, bank * 5), 64'h1_0000_0001, EXP_MODEL);
+      id = ring_post(OP_READ_CLEAR, row_address(bank, bank * 7, bank % 2), '0, EXP_MODEL);
+      id = ring_post(OP_READ, counter_address(bank, bank * 5), '0, EXP_MODEL);
+    end
     ring_drain();
     note("address errors answered");
 
@@ -1967,6 +2116,19 @@ module cls_tb;
     end
     note("core reset across ring reads done");
 
+    // A key write as the last request before a reset leaves nothing behind
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_do(OP_WRITE, key_address(lane, lane + 1, 1, lane + 2, lane), 64'h0000_0000_5A5A_A5A5, EXP_MODEL, status,
+              data);
+      wait_cycles(20);
+      core_reset_pulse(reset_min_ns);
+      wait_core_up();
+      wait_status_ready();
+      id = ring_post(OP_READ, key_address(lane, lane + 1, 1, lane + 2, lane), '0, EXP_MODEL);
+      ring_drain();
+    end
+    note("key writes before a reset cleared");
+
     // Lookups on clear tables after a reset at the minimum length in traffic
     traffic_start(100, 70);
     wait_cycles(150);
@@ -2156,6 +2318,7 @@ module cls_tb;
       "workload": test_workload();
       "latency": test_latency();
       "burst": test_burst();
+      "search": test_search();
       "counters": test_counters();
       "table_writes": test_table_writes();
       "registers": test_registers();

@@ -70,6 +70,57 @@ class SearchTest(unittest.TestCase):
         self.assertEqual(model.field_class(0, 4, 0x0100), 7)
 
 
+class SearchTablesTest(unittest.TestCase):
+
+    def setUp(self):
+        self.writes, self.headers, _ = cls_ref.search_case(cls_ref.random.Random(7))
+        self.model = cls_ref.Classifier()
+        for address, data in self.writes:
+            self.assertEqual(self.model.request(cls_ref.WRITE, address, data)[0], cls_ref.OK)
+
+    def full_fields(self):
+        for lane in range(cls_ref.LANES):
+            for field in range(cls_ref.FIELDS):
+                if lane == 0 or field % (cls_ref.LANES - 1) == lane - 1:
+                    yield lane, field
+
+    def test_every_field_has_full_tables_on_two_lanes(self):
+        fields = [field for lane, field in self.full_fields()]
+        for field in range(cls_ref.FIELDS):
+            self.assertEqual(fields.count(field), 2)
+
+    def test_keys_distinct_in_every_node(self):
+        for lane, field in self.full_fields():
+            mask = cls_ref.field_mask(field)
+            keys = [key & mask for node in self.model.level_two[lane][field] for key in node]
+            self.assertEqual(len(set(keys)), cls_ref.FANOUT * cls_ref.NODE_KEYS)
+            self.assertNotIn(0, keys)
+
+    def test_probes_reach_every_node(self):
+        for lane, field in self.full_fields():
+            mask = cls_ref.field_mask(field)
+            level_one = [key & mask for key in self.model.level_one[lane][field]]
+            reached = set()
+            for header_lane, header in self.headers:
+                if header_lane == lane:
+                    value = header.values[field]
+                    first = cls_ref.child_index(level_one, value)
+                    second = cls_ref.child_index([key & mask for key in self.model.level_two[lane][field][first]],
+                                                 value)
+                    reached.add((first, second))
+            self.assertEqual(len(reached), cls_ref.FANOUT * cls_ref.FANOUT)
+
+    def test_key_sides_differ_on_wide_lane(self):
+        # On lane 0 a value just below a level-two key and the key itself give different classes
+        model = self.model
+        for field in range(cls_ref.FIELDS):
+            mask = cls_ref.field_mask(field)
+            for node in range(cls_ref.FANOUT):
+                for key in model.level_two[0][field][node]:
+                    key &= mask
+                    self.assertNotEqual(model.field_class(0, field, key - 1), model.field_class(0, field, key))
+
+
 class RegisterTest(unittest.TestCase):
 
     def test_bad_sequence(self):
