@@ -236,6 +236,34 @@ South margin                 8 um of rows for the port buffers
 
 The outline is corrected from the first placed cell area.
 
+Sizes and margins
+-----------------
+
+The lane's first synthesis gives 7,200 um2 of cells at fanout 7. Scan flops
+add about 1,050 um2, repair about 10% and spares 2%, which comes to about
+9,300 um2. With the eight node memories (12,450 um2) and the specified 63%
+utilization, the core needs 34,500 um2, so the lane is 200.016 x 174.15 um
+(aspect 1.15) and places at 62.9%.
+
+The top is 856.008 x 298.08 um (aspect 2.87). The lanes stand at
+x = 10.368 + 212.112 L and y = 8.1 um, which leaves 12 um channels between
+them and 8.1 um of rows in the south margin. The band above them holds the
+eight column groups, each about 107 um wide. Each group stacks its two
+counter memories between its cross-product memories, since side by side
+they do not fit the width. The top places at 77% of its core.
+
+The lane's port budgets come from the top's. A header input and
+``hdr_ready`` have the top's 320 ps plus about 20 ps of port buffer and
+wire in the south margin, so 340 ps. The result link has 460 ps plus 20 ps,
+so 480 ps. A north-edge output leaves the lane for a stage register up to
+about 350 um away. Buffered wire at the slow corner costs about 0.8 to
+1.05 ps/um on M4 to M6, and setup takes about 30 ps, so the top needs
+420 ps and the lane keeps 289 ps. A north-edge input comes from a stage
+register through the merge multiplexer and arrives by 470 ps.
+
+Wires of the top are estimated on M5 during placement, because its nets are
+mostly long bus runs on M4 to M6. The lane keeps the platform's average.
+
 In a lane the eight node memories stand in two rows of four in the middle, in
 facing pairs, so that each pair's pins face a shared channel with its
 level-three compare logic. The level-one and level-two key registers lie to
