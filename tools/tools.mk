@@ -94,6 +94,9 @@ eqcheck-%: build/%/6_placed.odb tools/eqcheck/%.yaml
 early-%: build/%/6_placed.odb
 	signoff run signoff/$*.toml --early build/$*/6_placed.def
 
+# The top's early check times the lane at every corner
+early-cls_top: build/cls_lane/cls_lane_typical.lib build/cls_lane/cls_lane_fast.lib
+
 # The placed layout and the flow's settings against the floorplan and scan targets
 check-floorplan-%: build/%/6_placed.odb
 	python3 scripts/check_floorplan.py --level $* --def build/$*/6_placed.def --settings flow/$*.tcl
