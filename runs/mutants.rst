@@ -6,7 +6,7 @@ control logic, and the bench must catch 85% and 70% of them. The first draw
 ran at commit 049fa61 with ``signoff run signoff/NAME.toml --only mutants``.
 
 ============ ================ ================ ================ ================
-Level        All, first       Control, first   All, f3f136e     Control, f3f136e
+Level        All, first       Control, first   All, 2179c66      Control, 2179c66    
 ============ ================ ================ ================ ================
 cls_lane     25 of 30         16 of 20         29 of 30         18 of 20
 cls_top      24 of 30         17 of 20         27 of 30         18 of 20
@@ -25,9 +25,8 @@ The bench gained a ``search`` run with distinct keys in every node of every
 field and probes on both sides of each key, error checks on all sixteen
 banks in ``registers``, and an exact count in every bank in ``counters``.
 The runs take about 30 s together, against the 40 s that the command aims
-at. The top's second draw ran on the bench before its last trim of the
-``search`` run on lanes 1 to 3, and the figures above for the top come from
-that run. The whole CI run repeats both checks on every landing.
+at. The figures after the change come from the CI run of commit 2179c66, which
+repeats both checks on every landing.
 
 Survivors left, with the reason no port-level test reaches them:
 
@@ -38,6 +37,9 @@ Survivors left, with the reason no port-level test reaches them:
 - Bit 2 of the bridge's transaction tag counter: the 128-cycle quiet time
   after a ring reset drains every stale reply, so no stale tag ever meets a
   live one.
+- The condition that stages part 0 of a row write in bank 15, inverted:
+  the ``registers`` run stages part 0 in every bank before any part 1,
+  which was meant to reach it, but it survived. Not explained yet.
 - A bank that ignores its initialization in the grant: no lookup reaches a
   bank before the lanes leave reset, after the pass.
 - The reset gating of ``hdr_ready`` and ``res_valid``, which changes only
