@@ -6,7 +6,7 @@ control logic, and the bench must catch 85% and 70% of them. The first draw
 ran at commit 049fa61 with ``signoff run signoff/NAME.toml --only mutants``.
 
 ============ ================ ================ ================ ================
-Level        All, first       Control, first   All, 2179c66      Control, 2179c66    
+Level        All, first       Control, first   All, 2179c66     Control, 2179c66
 ============ ================ ================ ================ ================
 cls_lane     25 of 30         16 of 20         29 of 30         18 of 20
 cls_top      24 of 30         17 of 20         27 of 30         18 of 20
