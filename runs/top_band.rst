@@ -69,3 +69,18 @@ example deciding the bank credits from the hash one cycle later, in the
 issue queue, at the cost of a cycle when the queue is bypassed). The result
 ports have 17.9 ps, set by the lane's output register and its reset gate.
 Both stay open in the pending list.
+
+A trial on a scratch copy let a lookup bypass the issue queue only while
+every bank has a credit, so that the hash fed registers alone. The worst
+L4 class ID path then ended at the queue head's bank register with 36 ps,
+and a repair pass with a 150 ps reserve on those paths was taken back by
+the repair tool as worse than its start. The path shows why::
+
+    class_id[2] (SDFHx1)  50 ps, then three buffers for a fanout of 18 (200 ps)
+    AO32, FA used as XOR3, five XOR2 levels                          (375 ps)
+
+The class ID registers drive the issue queue entries, the request register
+and both hash trees. The next step is a copy of the two L4 class IDs and the
+flags that drives the hash alone, in strong flops, which also serves the
+plan's strong flop for the flags. The trial was not kept: the lane went
+from +1.3 ps to -31.8 ps on unrelated paths and the reserve was not met.
