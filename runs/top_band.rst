@@ -84,3 +84,11 @@ and both hash trees. The next step is a copy of the two L4 class IDs and the
 flags that drives the hash alone, in strong flops, which also serves the
 plan's strong flop for the flags. The trial was not kept: the lane went
 from +1.3 ps to -31.8 ps on unrelated paths and the reserve was not met.
+
+A second trial kept the queue bypass as it is and gave the hash its own
+copy of every class ID register. The paths from the copies then ended at
+the admission tokens, through the issue decision, with 9 to 12 ps: the
+issue decision, not the load, limits the reserve. Both changes together
+are the next step. The lane placed at -36.1 ps and the top at -120.2 ps
+(bank 14's counter, at the congested east end), so this trial was not kept
+either.
