@@ -63,8 +63,8 @@ Findings on the first plan
      - One request bus a lane that carries the key, length and tag once
        with both candidates, and bus routing on M4 and M6 in the strips
        above and below the band memories.
-     - Congestion map and estimated overflow of the placed top, then global
-       routing of the top
+     - Global routing estimate of the placed top (178 gcell edges over
+       capacity, all at the east end of the band, none at the middle cut)
    * - The metal-only fragment change adds 115 to 180 ps on the ID select
        to hash path (a flag flop driving 16 spread spare gates, each then
        driving the hash fanout), far over a 40 ps reserve.
@@ -72,8 +72,9 @@ Findings on the first plan
      - At least 150 ps of setup slack on the flags and L4 class ID paths
        through the hash, a strong flop for the flags, and spare gates within
        about 20 um of the hash inputs.
-     - Placed timing of those paths in the lane's run records, and the
-       trial of the change on the routed base database (not yet run)
+     - Placed timing of those paths in the run records (54 ps in the base,
+       open, with two trials recorded), and the trial of the change on the
+       routed base database (not yet run)
    * - The locked cell limits (120,000 and 70,000) are twice the estimates,
        so the size check passes up to 180,000 cells.
      - Serious
@@ -88,6 +89,7 @@ Findings on the first plan
        with one stage midway, at most 350 um a hop, within the 15-cycle
        latency.
      - Placed timing of the bus hops at the slow corner, top run records
+       (every hop meets timing, two bank-side hops are 420 and 433 um)
    * - Moving a rule between its candidates counts its packets in two banks
        while both copies are valid, or misses them while neither is.
      - Minor
