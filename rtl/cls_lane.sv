@@ -228,6 +228,7 @@ module cls_lane #(
 
   // Field searches, edges 2 to 6
   logic [KEY_W-1:0] lookup_key;
+  logic [KEY_W-1:0] hash_key;
 
   for (genvar field = 0; field < FIELDS; field++) begin : g_field
     localparam int WIDTH = field < 2 ? 32 : 16;
@@ -243,6 +244,7 @@ module cls_lane #(
       .value          (values[field][WIDTH-1:0]),
       .lookup_valid   (valid_stage[3]),
       .class_id       (lookup_key[CLASS_W*field +: CLASS_W]),
+      .hash_id        (hash_key[CLASS_W*field +: CLASS_W]),
       .key_write      (key_write[field]),
       .key_level      (key_level),
       .key_node       (key_node),
@@ -271,6 +273,7 @@ module cls_lane #(
     .reset        (reset),
     .lookup_valid (valid_stage[6]),
     .lookup_key   (lookup_key),
+    .hash_key     (hash_key),
     .lookup_len   (len_stage[6]),
     .lookup_flags (flags_stage[6]),
     .rob_free     (rob_free),

@@ -6,6 +6,7 @@ module cls_lane_issue (
 
   input  logic                             lookup_valid,
   input  logic [cls_pkg::KEY_W-1:0]        lookup_key,
+  input  logic [cls_pkg::KEY_W-1:0]        hash_key,
   input  logic [cls_pkg::LEN_W-1:0]        lookup_len,
   input  logic [cls_pkg::FLAGS_W-1:0]      lookup_flags,
 
@@ -83,8 +84,8 @@ module cls_lane_issue (
 
   always_comb begin
     for (int i = 0; i < HASH_W; i++) begin
-      hash_a[i] = ^(lookup_key & MASKS_A[i]);
-      hash_b[i] = ^(lookup_key & MASKS_B[i]);
+      hash_a[i] = ^(hash_key & MASKS_A[i]);
+      hash_b[i] = ^(hash_key & MASKS_B[i]);
     end
     incoming.key = lookup_key;
     incoming.len = lookup_len;
@@ -106,7 +107,10 @@ module cls_lane_issue (
   logic [GROUP_W-1:0] head_bank_a;
   logic [GROUP_W-1:0] head_bank_b;
 
-  // Check the head and the bypass for credits in parallel
+  // Check the head by its own banks. A lookup bypasses the queue only while
+  // every bank has a credit, so that the hash of the incoming key feeds
+  // registers alone and leaves room ahead of it for gates in the class IDs.
+  logic all_available;
   logic [GROUPS-1:0] available_a;
   logic [GROUPS-1:0] available_b;
   logic [GROUPS-1:0] spent_a;
@@ -124,10 +128,11 @@ module cls_lane_issue (
       available_a[g] = 3'(credits_a[g]) + 3'(returned_a[g]) > 3'(spent_a[g]);
       available_b[g] = 3'(credits_b[g]) + 3'(returned_b[g]) > 3'(spent_b[g]);
     end
+    all_available = &available_a && &available_b;
     head = entries[read_pointer];
     queued = count != '0;
     head_ready = available_a[head_bank_a] && available_b[head_bank_b];
-    incoming_ready = lookup_valid && available_a[incoming.bank_a] && available_b[incoming.bank_b];
+    incoming_ready = lookup_valid && all_available;
     issue = rob_free && (queued ? head_ready : incoming_ready);
     candidate = queued ? head : incoming;
     push = lookup_valid && (queued || !issue);

@@ -10,6 +10,7 @@ module cls_lane_search #(
   input  logic [WIDTH-1:0]                   value,
   input  logic                               lookup_valid,
   output logic [cls_pkg::CLASS_W-1:0]        class_id,
+  output logic [cls_pkg::CLASS_W-1:0]        hash_id,
 
   input  logic                               key_write,
   input  logic                               key_level,
@@ -207,8 +208,11 @@ module cls_lane_search #(
     end
   end
 
+  // Keep a copy of the class ID for the hash alone, so that the hash inputs
+  // carry a light load and keep room for gates ahead of the hash
   always_ff @(posedge clk) begin
     class_id <= leaf;
+    hash_id <= leaf;
   end
 
   // Word part for a configuration read
