@@ -72,7 +72,7 @@ Findings on the first plan
      - At least 150 ps of setup slack on the flags and L4 class ID paths
        through the hash, a strong flop for the flags, and spare gates within
        about 20 um of the hash inputs.
-     - Placed timing of those paths in the run records (54 ps in the base,
+     - Placed timing of those paths in the run records (85 ps in the base,
        open, with two trials recorded), and the trial of the change on the
        routed base database (not yet run)
    * - The locked cell limits (120,000 and 70,000) are twice the estimates,

@@ -113,8 +113,11 @@ Edges 1 to 6 never stall. A lane admits a header into edge 1 only while it
 holds an admission token. It has eight, one for each entry of the issue queue
 that sits between edges 6 and 7. A token is spent at admission and returned at
 issue, so a lookup that cannot issue always finds room in the queue. The
-queue is bypassed when it is empty. A lookup issues when it holds a credit for
-both of its banks and a free reorder buffer entry. A configuration access to
+queue is bypassed when it is empty and every bank has a credit, so that the
+hash feeds registers alone. A lookup from the queue issues when it holds a
+credit for both of its banks and a free reorder buffer entry. The hash reads
+its own copy of the class ID registers, which keeps its inputs lightly
+loaded and leaves room ahead of it for the fragment change. A configuration access to
 a node memory holds back one admission, and the resulting empty slot reaches
 the memory at edge 5, where the access takes it.
 

@@ -70,3 +70,23 @@ column.
      - not run
      - 122,860
      - top_placement
+   * - cls_lane
+     - e76b2f2
+     - placement
+     - -12.2
+     - -522
+     - not run
+     - not run
+     - not run
+     - 43,040
+     - top_band
+   * - cls_top
+     - e76b2f2
+     - placement
+     - +4.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 131,373
+     - top_band

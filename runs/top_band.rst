@@ -92,3 +92,12 @@ issue decision, not the load, limits the reserve. Both changes together
 are the next step. The lane placed at -36.1 ps and the top at -120.2 ps
 (bank 14's counter, at the congested east end), so this trial was not kept
 either.
+
+Both changes, kept at commit e76b2f2: the paths from the L4 class ID copies keep
+88.8 and 85.1 ps, to the queue head's bank register and the request row.
+That is 31 to 35 ps more than the base had, and still 61 ps short of the
+150 ps. The lane places at -12.2 ps (its worst path is again the node memory
+into the level-three compare) and the top at +4.8 ps, with 26.6 ps on the
+result ports. The rest of the reserve must come from the hash trees
+themselves, which the next step splits so that the two L4 fields enter
+last.
