@@ -109,11 +109,11 @@ The latency of a header is the number of ``clk`` cycles from the edge at which
 it is transferred on the header link to the first edge at which its result
 could be transferred, that is, the first edge with its result on
 ``res<L>_valid`` and ``res<L>_ready`` high. Without contention, the latency is
-exactly 15 cycles: a header transferred at edge ``t`` has its result
-transferred at edge ``t+15`` when ``res<L>_ready`` is high there. Without
+exactly 16 cycles: a header transferred at edge ``t`` has its result
+transferred at edge ``t+16`` when ``res<L>_ready`` is high there. Without
 contention means that the lane holds no other unfinished lookup and that no
 other lookup is queued at, granted by, or waiting in the response queue of
-either of its two banks. The specification's limit is 16.
+either of its two banks. This is the specification's limit of 16.
 
 Each lane takes a header in every cycle while it has room, and on random keys,
 with all four lanes loaded and the result links ready, each lane completes at

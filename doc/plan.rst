@@ -102,12 +102,17 @@ Edge  Work
 11    Key tag compare. The response is registered at the bank. A hit with its
       count enable set enters the counter queue.
 12    Response bus stage, midway on the branch.
-13    Reorder buffer entry written from the lane's response pins.
-14    Retire of the oldest complete entry into the retire register.
-15    Result output register, behind a two-entry skid buffer.
+13    Response registered at the lane's north pins, behind the top's merge
+      multiplexer.
+14    Reorder buffer entry written from the response registers.
+15    Retire of the oldest complete entry into the retire register.
+16    Result output register, behind a two-entry skid buffer.
 ===== =========================================================================
 
-This gives 15 cycles without bank contention, within the specified 16.
+This gives 16 cycles without bank contention, the specified limit. The
+response registers at edge 13 were added once the clock tree showed that the
+tag decode behind the response pins could not meet the 470 ps input budget
+with the reorder buffer's registers clocked up to 50 ps ahead of the mean.
 
 Edges 1 to 6 never stall. A lane admits a header into edge 1 only while it
 holds an admission token. It has eight, one for each entry of the issue queue

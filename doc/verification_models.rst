@@ -214,7 +214,7 @@ The models found no error in the protocol or the pipeline as specified. They
 settled the following points, which the RTL must follow.
 
 * Retire takes the oldest entry and only once it is complete. Read as the
-  oldest of the complete entries, the pipeline table's wording for edge 14
+  oldest of the complete entries, the pipeline table's wording for edge 15
   would retire out of order (fault 3 above).
 * The taken pulse is registered, so a bank's head must not be offered in the
   cycle after a take. A bank then delivers at most one response every two

@@ -201,7 +201,7 @@ class Network:
                 offers.sort(key=lambda bank: (bank.index - stage.pointer - 1) % BANKS)
                 takes.append((stage, offers[0]))
 
-        # Retire the oldest entry once complete, edge 14
+        # Retire the oldest entry once complete, edge 15
         retired = []
         for lane in self.lanes:
             if lane.rob and all(lane.rob[0].done) and lane.rob[0].completed < edge:
@@ -259,7 +259,7 @@ class Network:
             if lookup.done[side]:
                 raise RuntimeError("second response for one candidate")
             lookup.done[side] = True
-            lookup.completed = edge
+            lookup.completed = edge + 1
             lane.merge_last[side] = branch
 
         # Apply stage takes, with the taken pulse popping the head next edge
@@ -367,7 +367,7 @@ def self_test():
     # Check the uncontended latency with one header on one lane
     network = Network(Setup(headers=1, lanes_active=1, cycles=40, warmup=0))
     rows = network.run()
-    expect("one header has latency 15", rows[0]["latency_min"] == 15)
+    expect("one header has latency 16", rows[0]["latency_min"] == 16)
 
     # Measure the credit loop with one entry and every lookup on one pair
     network = Network(Setup(entries=1, lanes_active=1, fixed_pair=(0, 1), cycles=1200, warmup=200))

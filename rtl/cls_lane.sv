@@ -292,7 +292,38 @@ module cls_lane #(
     .crd_b        (crd_b)
   );
 
-  // Reorder buffer, edges 13 and 14
+  // Response pin registers, edge 13. The responses come straight off the
+  // top's merge multiplexers, so they are registered before the tag decode.
+  logic response_a_valid;
+  logic [TAG_W-1:0] response_a_tag;
+  logic response_a_hit;
+  logic [PORTS_W-1:0] response_a_ports;
+  logic response_b_valid;
+  logic [TAG_W-1:0] response_b_tag;
+  logic response_b_hit;
+  logic [PORTS_W-1:0] response_b_ports;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_a_valid <= 1'b0;
+      response_b_valid <= 1'b0;
+    end
+    else begin
+      response_a_valid <= rsp_a_valid;
+      response_b_valid <= rsp_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_a_tag <= rsp_a_tag;
+    response_a_hit <= rsp_a_hit;
+    response_a_ports <= rsp_a_ports;
+    response_b_tag <= rsp_b_tag;
+    response_b_hit <= rsp_b_hit;
+    response_b_ports <= rsp_b_ports;
+  end
+
+  // Reorder buffer, edges 14 and 15
   logic skid_full;
   logic retire_valid;
   logic retire_hit;
@@ -308,14 +339,14 @@ module cls_lane #(
     .alloc_tag    (req_tag),
     .alloc_key    (req_key),
     .alloc_flags  (req_flags),
-    .rsp_a_valid  (rsp_a_valid),
-    .rsp_a_tag    (rsp_a_tag),
-    .rsp_a_hit    (rsp_a_hit),
-    .rsp_a_ports  (rsp_a_ports),
-    .rsp_b_valid  (rsp_b_valid),
-    .rsp_b_tag    (rsp_b_tag),
-    .rsp_b_hit    (rsp_b_hit),
-    .rsp_b_ports  (rsp_b_ports),
+    .rsp_a_valid  (response_a_valid),
+    .rsp_a_tag    (response_a_tag),
+    .rsp_a_hit    (response_a_hit),
+    .rsp_a_ports  (response_a_ports),
+    .rsp_b_valid  (response_b_valid),
+    .rsp_b_tag    (response_b_tag),
+    .rsp_b_hit    (response_b_hit),
+    .rsp_b_ports  (response_b_ports),
     .skid_full    (skid_full),
     .retire_valid (retire_valid),
     .retire_hit   (retire_hit),
@@ -324,7 +355,7 @@ module cls_lane #(
     .retire_flags (retire_flags)
   );
 
-  // Result output, edge 15
+  // Result output, edge 16
   cls_lane_result u_result (
     .clk          (clk),
     .reset        (reset),

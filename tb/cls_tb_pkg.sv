@@ -10,7 +10,7 @@ package cls_tb_pkg;
   localparam int ROWS = 256;
   localparam int ZERO_NODE = (FANOUT - 1) * 8 + (FANOUT - 1);
   localparam int INIT_LIMIT_CYCLES = 400;
-  localparam int LATENCY_CYCLES = 15;
+  localparam int LATENCY_CYCLES = 16;
   localparam logic [63:0] ID_VALUE = {32'h0, 24'h434C53, 8'(FANOUT)};
 
   // Ring stops and opcodes
@@ -146,6 +146,7 @@ package cls_tb_pkg;
     bit done;
     logic [7:0] status;
     logic [63:0] reply_data;
+    real reply_time;
   } request_t;
 
   function automatic string result_text(result_t result);
