@@ -226,8 +226,10 @@ module cls_top
   logic [1:0] core_status;
   logic [CFG_DATA_W-1:0] core_data;
 
-  // Scan chains are stitched in the layout
-  assign scan_out = '0;
+  // Chains 0 to 7 run through the lanes in order and then through the top's
+  // own core-clock flops, which the layout stitches ahead of the outputs.
+  // Chain 8 holds the ring-clock flops and is stitched in the layout alone.
+  assign scan_out = {1'b0, lane_scan_out[3]};
 
   // Core reset and initialization
   cls_reset_ctrl u_reset (
@@ -298,7 +300,7 @@ module cls_top
     .cfg_out_addr(lane_cfg_out_addr[0]),
     .cfg_out_data(lane_cfg_out_data[0]),
     .scan_en(scan_en),
-    .scan_in(8'h00),
+    .scan_in(scan_in[7:0]),
     .scan_out(lane_scan_out[0])
   );
 
@@ -356,7 +358,7 @@ module cls_top
     .cfg_out_addr(lane_cfg_out_addr[1]),
     .cfg_out_data(lane_cfg_out_data[1]),
     .scan_en(scan_en),
-    .scan_in(8'h00),
+    .scan_in(lane_scan_out[0]),
     .scan_out(lane_scan_out[1])
   );
 
@@ -414,7 +416,7 @@ module cls_top
     .cfg_out_addr(lane_cfg_out_addr[2]),
     .cfg_out_data(lane_cfg_out_data[2]),
     .scan_en(scan_en),
-    .scan_in(8'h00),
+    .scan_in(lane_scan_out[1]),
     .scan_out(lane_scan_out[2])
   );
 
@@ -472,7 +474,7 @@ module cls_top
     .cfg_out_addr(lane_cfg_out_addr[3]),
     .cfg_out_data(lane_cfg_out_data[3]),
     .scan_en(scan_en),
-    .scan_in(8'h00),
+    .scan_in(lane_scan_out[2]),
     .scan_out(lane_scan_out[3])
   );
 
