@@ -64,7 +64,7 @@ proc place_level_macros {} {
         set x [expr {round($x / 0.054) * 0.054}]
         set y [expr {round($y / 0.27) * 0.27}]
         set orientation [expr {$column % 2 ? "R0" : "MY"}]
-        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
         puts "floorplan: $name at $x $y $orientation"
     }
 }
@@ -104,5 +104,29 @@ proc build_level_grid {} {
 set place_density 0.62
 set setup_margin 0
 
+# Clock tree on LVT buffers, with clusters small enough for the 60 ps slew
+# that sign-off allows at clock pins
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_max_slew 45
+set cts_setup_margin 10
+
+# Skew that the tree may spend on late paths, such as the enables of clock
+# gates, whose clock comes a subtree ahead of their registers
+set cts_useful_skew 60
+
+# Hold margin for the fast corner, with room for the 4 to 6 ps that flat
+# timing reads worse inside a partition than alone
+set hold_margin 8
+
+
+# Global routing keeps a quarter of each layer for the detailed router
+set grt_adjustment 0.25
+set grt_setup_margin 5
+
+
+
 # Stage whose layout the top takes
-set abstract_source 6_placed
+set abstract_source 11_final

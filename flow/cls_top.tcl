@@ -64,8 +64,20 @@ set bank_overhang 4.32
 set stage_fraction 0.45
 set region_fill 0.33
 
-# Stage whose layout sign-off takes
-set abstract_source 6_placed
+# Clock tree on LVT buffers, as in the lanes. The lanes' clock pins are sinks
+# with the insertion delay that their timing views give.
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_max_slew 45
+set cts_setup_margin 10
+set cts_useful_skew 60
+set hold_margin 5
+
+# Global routing keeps a quarter of each layer for the detailed router
+set grt_adjustment 0.25
+set grt_setup_margin 5
 
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
@@ -106,7 +118,7 @@ proc place_level_macros {} {
                     set y [expr {$odd ? $base : ceil(($base + $height) / 0.27) * 0.27}]
                     set orientation [expr {$odd ? "MY" : "R0"}]
                 }
-                place_macro -macro_name $name -location [list [snap $x 0.054] $y] -orientation $orientation -exact
+                place_macro -macro_name $name -location [list [snap $x 0.054] $y] -orientation $orientation
             }
         }
     }

@@ -28,26 +28,38 @@ set scan_twins {
     DFFHQNx3 SDFHx3
 }
 
+# Fillers and decaps of every flavor, since each row takes its neighbours' implant
+set filler_cells {}
+foreach flavor {R L SL} {
+    foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+
 # Cells that repair must not use, as in synthesis, but the scan flops may
 # change size now
 set dont_use {DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Level settings
 source flow/$design.tcl
+set memory_masters [lsearch -all -inline $macro_masters fake*]
 
-# Read libraries of the session's corner
-proc read_libraries {} {
-    global platform flavors corner_tag macro_masters block_views corner
+# Read libraries of one corner, into a named timing corner if given
+proc read_libraries {{which ""}} {
+    global platform flavors macro_masters block_views corner
+    set name [expr {$which eq "" ? $corner : $which}]
+    set tag [dict get {slow SS fast FF typical TT} $name]
+    set option [expr {$which eq "" ? {} : [list -corner $which]}]
     foreach flavor $flavors {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner_tag}_nldm_*.lib*]
+            read_liberty {*}$option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib*]
         }
     }
     foreach master $macro_masters {
-        read_liberty $platform/lib/NLDM/$master.lib
+        read_liberty {*}$option $platform/lib/NLDM/$master.lib
     }
     foreach block $block_views {
-        read_liberty build/$block/${block}_$corner.lib
+        read_liberty {*}$option build/$block/${block}_$name.lib
     }
 }
 
@@ -96,6 +108,24 @@ proc load_stage {name} {
     read_constraints
 }
 
+# Load a stage with the slow and fast corners, for hold repair after the tree
+proc load_stage_corners {name} {
+    global results
+    read_db $results/$name.odb
+    define_corners slow fast
+    read_libraries slow
+    read_libraries fast
+    read_constraints
+}
+
+# Run the tool's own steps for a stage, where the tools provide them
+proc run_hook {name} {
+    set hook tools/hooks/$name.tcl
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
 # Stop on an endpoint or port without timing. Scan inputs that are not yet
 # stitched have no net and are the only gaps allowed.
 proc check_constraints {} {
@@ -125,6 +155,38 @@ proc check_constraints {} {
         exit 1
     }
     puts "flow: constraints complete, $open_inputs scan inputs wait for stitching"
+}
+
+# Follow a clock pin back through clock gates and buffers to its port
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
 }
 
 # Stop on a supply pin left open

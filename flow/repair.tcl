@@ -53,13 +53,18 @@ save_stage 6_placed
 write_verilog -remove_cells [list $tap_cell] $results/6_placed.v
 
 # Write the logic alone for the equivalence check. The spares read and drive
-# nothing, and scan inputs that wait for stitching are tied low there, since
-# the check holds scan_en at 0.
+# nothing, and the scan outputs, which carry functional data once stitched,
+# are left out on both sides, since the check holds scan_en at 0.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
+    }
+}
+foreach port [$block getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+        odb::dbBTerm_destroy $port
     }
 }
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] scan_input_tie]

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 puts "spares: $design"
-load_stage 4_global
+load_stage 4_stitch
 
 set db [ord::get_db]
 set block [ord::get_db_block]

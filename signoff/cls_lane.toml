@@ -1,9 +1,10 @@
-include = "signoff/cls_lane.limits.toml"
+include = ["signoff/cls_lane.limits.toml", "signoff/cls_lane.crossings.toml", "signoff/cls_lane.coverage.toml"]
 design = "designs/cls_lane.json"
 
 [files]
 synth = "build/cls_lane/synth.v"
-def = "build/cls_lane/6_placed.def"
+def = "build/cls_lane/11_final.def"
+gds = "build/cls_lane/11_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

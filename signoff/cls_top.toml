@@ -1,10 +1,11 @@
-include = "signoff/cls_top.limits.toml"
+include = ["signoff/cls_top.limits.toml", "signoff/cls_top.crossings.toml", "signoff/cls_top.coverage.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/cls_top/synth.v"
-def = "build/cls_top/6_placed.def"
+def = "build/cls_top/11_final.def"
+gds = "build/cls_top/11_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -21,6 +22,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "cls_lane"
 lef = "build/cls_lane/cls_lane.lef"
+gds = "build/cls_lane/11_final.gds"
 lib = { slow = "build/cls_lane/cls_lane_slow.lib", typical = "build/cls_lane/cls_lane_typical.lib", fast = "build/cls_lane/cls_lane_fast.lib" }
 
 [[mode]]

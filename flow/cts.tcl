@@ -1,0 +1,107 @@
+# Clock tree and repair
+
+source flow/common.tcl
+puts "cts: $design"
+load_stage_corners 6_placed
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the memories' clock pins off the clock nets. The tree builder would put
+# them on a tree of their own, clocked well ahead of the registers, which
+# costs hold buffers on every memory input. Hardened blocks stay, so that the
+# tree allows for their own insertion delay.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $memory_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+        set clock [clock_port $iterm]
+        if {$clock eq ""} continue
+        lappend macro_clocks [list $iterm $clock]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] memory clock pins wait for the register tree"
+
+# Estimate clock wires on M5, where the tree is routed
+estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+
+# Build the trees
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_slew $cts_max_slew
+
+# Find each clock's leaf nets, those that reach register clock pins
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} continue
+    set clock [clock_port $pin]
+    if {![dict exists $leaves $clock $net]} {
+        lassign [$driver getLocation] x y
+        dict set leaves $clock $net [list $x $y]
+    }
+}
+
+# Put each memory clock pin on the nearest leaf of its own clock
+foreach entry $macro_clocks {
+    lassign $entry iterm clock
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set distance 0
+    dict for {net spot} [dict get $leaves $clock] {
+        lassign $spot leaf_x leaf_y
+        set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $span < $distance} {
+            set best $net
+            set distance $span
+        }
+    }
+    $iterm connect $best
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# Time ports against the tree, with scan_en free so that the shift paths
+# get hold repair too
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew > $results/cts_skew.txt
+run_hook cts_skew
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+check_macros
+set_case_analysis 0 [get_ports scan_en]
+
+# Report
+estimate_parasitics -placement
+report_clock_skew >> $results/cts_skew.txt
+report_tns > $results/cts_tns.txt
+report_wns > $results/cts_wns.txt
+report_worst_slack -max >> $results/cts_wns.txt
+report_worst_slack -min >> $results/cts_wns.txt
+report_worst_paths $results/cts_worst_paths.txt 5
+report_design_area > $results/cts_area.txt
+puts [read [set channel [open $results/cts_wns.txt]]]
+close $channel
+
+save_stage 7_cts

@@ -1,0 +1,27 @@
+# Timing repair on the routed layout
+
+source flow/common.tcl
+puts "eco: $design"
+load_stage_corners 9_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Repair on extracted wires with scan_en free for the shift paths, then
+# reroute the touched nets
+unset_case_analysis [get_ports scan_en]
+run_hook eco
+set_case_analysis 0 [get_ports scan_en]
+
+# Report on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_clock_skew > $results/eco_skew.txt
+report_tns > $results/eco_tns.txt
+report_wns > $results/eco_wns.txt
+report_worst_slack -max >> $results/eco_wns.txt
+report_worst_slack -min >> $results/eco_wns.txt
+report_worst_paths $results/eco_worst_paths.txt 5
+puts [read [set channel [open $results/eco_wns.txt]]]
+close $channel
+
+save_stage 10_eco

@@ -1,0 +1,24 @@
+# Fillers, views and stream-out
+
+source flow/common.tcl
+puts "final: $design"
+load_stage 10_eco
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Fill the empty sites, decaps first
+filler_placement $filler_cells
+check_placement
+global_connect
+check_supplies
+
+# Write the layout, the netlist and the parasitics
+save_stage 11_final
+write_verilog -remove_cells [list $tap_cell] $results/11_final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/11_final.spef
+write_sdc $results/11_final.sdc
+
+# Stream out
+run_hook final

@@ -1,0 +1,16 @@
+# Coverage exclusions of cls_lane, each with its reason
+
+[[coverage.exclude]]
+module = "cls_lane_config"
+text = ["if (init_done) begin"]
+reason = "The top sends a configuration request only after STATUS.INIT_DONE, which rises after every lane's own node memory pass, so a request never waits in SLOT_ASK for the lane's init_done."
+
+[[coverage.exclude]]
+module = "cls_lane_config"
+text = ["if (!passing) begin"]
+reason = "The bridge keeps one request on the chain at a time and waits 128 cycles after its core side is reset, so no other message passes a lane while the lane sends its reply."
+
+[[coverage.exclude]]
+module = "cls_lane_config"
+text = ["default: begin", "state <= IDLE;"]
+reason = "Defensive default of the request sequence. The five states use every reachable code, and the reset puts the register in IDLE."
