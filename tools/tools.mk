@@ -18,7 +18,7 @@ endef
 
 # Pattern targets (eqcheck-LEVEL, early-LEVEL, check-floorplan-LEVEL) stay off
 # .PHONY, since make applies no pattern rule to a phony target
-.PHONY: synth-cls_lane synth-cls_top place-cls_lane place-cls_top abstract-cls_lane check-floorplan-bad
+.PHONY: synth-cls_lane synth-cls_top place-cls_lane place-cls_top route-cls_lane route-cls_top abstract-cls_lane check-floorplan-bad
 
 # Synthesis at the slow corner
 build/%/synth.v: $(TOOLS_RTL) constraints/%.sdc tools/synth.tcl
@@ -43,11 +43,32 @@ build/%/3_scan.odb: build/%/2_pdn.odb flow/scan_swap.tcl
 build/%/4_global.odb: build/%/3_scan.odb flow/place.tcl
 	$(call tools_stage,place,$*)
 
-build/%/5_spares.odb: build/%/4_global.odb flow/spares.tcl
+build/%/4_stitch.odb: build/%/4_global.odb flow/scan_stitch.tcl
+	$(call tools_stage,scan_stitch,$*)
+
+build/%/5_spares.odb: build/%/4_stitch.odb flow/spares.tcl
 	$(call tools_stage,spares,$*)
 
 build/%/6_placed.odb: build/%/5_spares.odb flow/repair.tcl
 	$(call tools_stage,repair,$*)
+
+build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl
+	$(call tools_stage,cts,$*)
+
+build/%/8_grt.odb: build/%/7_cts.odb flow/global_route.tcl
+	$(call tools_stage,global_route,$*)
+
+build/%/9_route.odb: build/%/8_grt.odb flow/detail_route.tcl
+	$(call tools_stage,detail_route,$*)
+
+build/%/10_eco.odb: build/%/9_route.odb flow/eco.tcl tools/hooks/eco.tcl
+	$(call tools_stage,eco,$*)
+
+build/%/11_final.odb build/%/11_final.gds &: build/%/10_eco.odb flow/final.tcl tools/hooks/final.tcl
+	$(call tools_stage,final,$*)
+
+route-cls_lane: build/cls_lane/11_final.odb
+route-cls_top: build/cls_top/11_final.odb
 
 build/cls_top/1_floorplan.odb: build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib
 
@@ -55,13 +76,13 @@ place-cls_lane: build/cls_lane/6_placed.odb
 place-cls_top: build/cls_top/6_placed.odb
 
 # The lane's abstract, one corner a session
-build/cls_lane/cls_lane_slow.lib build/cls_lane/cls_lane.lef &: build/cls_lane/6_placed.odb flow/abstract.tcl
+build/cls_lane/cls_lane_slow.lib build/cls_lane/cls_lane.lef &: build/cls_lane/11_final.odb flow/abstract.tcl
 	$(TOOLS_RUN) DESIGN_NAME=cls_lane NUM_CORES=$(TOOLS_PNR_THREADS) CORNER=slow laypnr -exit flow/abstract.tcl 2>&1 | tee build/cls_lane/abstract_slow.log
 
-build/cls_lane/cls_lane_fast.lib: build/cls_lane/6_placed.odb flow/abstract.tcl
+build/cls_lane/cls_lane_fast.lib: build/cls_lane/11_final.odb flow/abstract.tcl
 	$(TOOLS_RUN) DESIGN_NAME=cls_lane NUM_CORES=$(TOOLS_PNR_THREADS) CORNER=fast laypnr -exit flow/abstract.tcl 2>&1 | tee build/cls_lane/abstract_fast.log
 
-build/cls_lane/cls_lane_typical.lib: build/cls_lane/6_placed.odb flow/abstract.tcl
+build/cls_lane/cls_lane_typical.lib: build/cls_lane/11_final.odb flow/abstract.tcl
 	$(TOOLS_RUN) DESIGN_NAME=cls_lane NUM_CORES=$(TOOLS_PNR_THREADS) CORNER=typical laypnr -exit flow/abstract.tcl 2>&1 | tee build/cls_lane/abstract_typical.log
 
 abstract-cls_lane: build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib build/cls_lane/cls_lane_typical.lib build/cls_lane/cls_lane_fast.lib
@@ -83,7 +104,7 @@ eqcheck-%: build/%/6_placed.odb tools/eqcheck/%.yaml
 	rm -rf build/$*/eqcheck
 	mkdir -p build/$*/eqcheck/in
 	$(TOOLS_RUN) gatesyn ref --top $* $(foreach lib,$(TOOLS_EQ_LIBS) $(TOOLS_EQ_MACROS_$*),--lib $(lib)) $(TOOLS_EQ_BOXES_$*) \
-	    -o build/$*/eqcheck/in/ref.v --findings build/$*/eqcheck/in/ref.findings rtl/cls_pkg.sv rtl/$*.sv -y rtl 2>&1 | tee build/$*/eqcheck/ref.log
+	    --remove-port scan_out -o build/$*/eqcheck/in/ref.v --findings build/$*/eqcheck/in/ref.findings rtl/cls_pkg.sv rtl/$*.sv -y rtl 2>&1 | tee build/$*/eqcheck/ref.log
 	cp build/$*/6_placed_logic.v build/$*/eqcheck/in/net.v
 	cp -r build/$*/hints build/$*/eqcheck/in/hints
 	$(if $(TOOLS_EQ_VIEWS_$*),cp build/cls_lane/cls_lane_slow.lib build/$*/eqcheck/in/)
@@ -126,3 +147,7 @@ hops-cls_top: build/cls_top/6_placed.odb flow/report_hops.tcl
 
 congestion-cls_top: build/cls_top/6_placed.odb flow/congestion.tcl
 	$(call tools_stage,congestion,cls_top)
+
+# Flat timing across the levels, the four-state reset simulation and the scan flush
+include tools/flat.mk
+include tools/xprop.mk
