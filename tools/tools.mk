@@ -151,3 +151,4 @@ congestion-cls_top: build/cls_top/6_placed.odb flow/congestion.tcl
 # Flat timing across the levels, the four-state reset simulation and the scan flush
 include tools/flat.mk
 include tools/xprop.mk
+include tools/scan.mk
