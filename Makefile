@@ -5,6 +5,7 @@ LEVELS := cls_lane cls_top
 SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
+include targets.mk
 -include model/model.mk
 
 .PHONY: all ci check-function check-layout place early equivalence check-floorplan
