@@ -18,8 +18,38 @@ if {[file exists $results/$abstract_source.spef]} {
 # One timing view a session, so that each corner keeps its own delays
 write_timing_model -cell_name $design -library_name ${design}_$corner $results/${design}_$corner.lib
 
-# The layout view, once
+# The layout view, once. A layer that the level shares with the level above
+# is blocked only where the level routes on it.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/$design.lef
+    set text [read [set channel [open $results/$design.lef]]]
+    close $channel
+    set kept {}
+    set skipping 0
+    set in_blockage 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_blockage 1
+        } elseif {$in_blockage && [regexp {^\s*END\s*$} $line]} {
+            set in_blockage 0
+            set skipping 0
+        } elseif {$in_blockage && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skipping [dict exists $abstract_blockages $layer]
+            if {$skipping} {
+                lappend kept $line
+                foreach box [dict get $abstract_blockages $layer] {
+                    lappend kept "     RECT  [join $box { }] ;"
+                }
+                continue
+            }
+        }
+        if {!$skipping} {
+            lappend kept $line
+        }
+    }
+    set channel [open $results/$design.lef w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    puts "abstract: shared layers blocked only where the level routes: [dict keys $abstract_blockages]"
 }
 puts "abstract: wrote $results/${design}_$corner.lib"

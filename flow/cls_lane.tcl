@@ -12,9 +12,25 @@ set core_area {1.08 1.08 198.936 173.07}
 set target_utilization 63
 
 # Routing layers
+# Routing layers. M6 north of the memories is left to the top, whose buses
+# run east and west there between the lanes' pins and the branch stages.
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_layer M6
+set top_m6_from 152.28
+
+proc block_level_layers {} {
+    global die_area top_m6_from
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $die_area die_x0 die_y0 die_x1 die_y1
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+        [expr {round($die_x0 * $dbu)}] [expr {round($top_m6_from * $dbu)}] \
+        [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]
+}
+
+# Blockages of the abstract on the layers that the top shares
+set abstract_blockages [dict create M6 [list [list 0 0 200.016 $top_m6_from]]]
 
 # Node memories: two rows of four, each pair facing a shared channel
 set memory_width 33.25

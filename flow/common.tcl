@@ -93,6 +93,7 @@ proc read_constraints {} {
         puts "flow: $misses constraint names match nothing, see $log"
         exit 1
     }
+    run_hook constraints
     source $platform/setRC.tcl
     if {[info exists ::signal_rc_layer]} {
         set_wire_rc -signal -layer $::signal_rc_layer
@@ -255,6 +256,50 @@ proc save_stage {name} {
     write_db $results/$name.odb
     write_def $results/$name.def
     puts "flow: wrote $results/$name.odb"
+}
+
+# Write the logic alone for the equivalence check. The spares read and drive
+# nothing, and the scan outputs, which carry functional data once stitched,
+# are left out on both sides, since the check holds scan_en at 0. Scan inputs
+# that lose their driver with the spare flops are tied low.
+proc write_logic_netlist {file} {
+    global tap_cell tie_low filler_cells
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach port [$block getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            odb::dbBTerm_destroy $port
+        }
+    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] scan_input_tie]
+    set zero [odb::dbNet_create $block scan_input_zero]
+    [$tie findITerm [lindex $tie_low 1]] connect $zero
+    foreach inst [$block getInsts] {
+        set scan_input [$inst findITerm SI]
+        if {$scan_input eq "NULL"} continue
+        set net [$scan_input getNet]
+        set driven 0
+        if {$net ne "NULL"} {
+            set driven [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driven 1
+                }
+            }
+        }
+        if {!$driven} {
+            if {$net ne "NULL"} {
+                $scan_input disconnect
+            }
+            $scan_input connect $zero
+        }
+    }
+    write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $file
 }
 
 # Report the worst setup paths with their logic depth

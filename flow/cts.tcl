@@ -54,7 +54,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Put each memory clock pin on the nearest leaf of its own clock
+# Give each memory clock pin a buffer of its own beside the nearest leaf
+# buffer of its clock, on the same parent net, so that the memory is clocked
+# with the registers and its large pin load slows no register's edge
+set db [ord::get_db]
+set count 0
 foreach entry $macro_clocks {
     lassign $entry iterm clock
     set box [$iterm getBBox]
@@ -70,9 +74,25 @@ foreach entry $macro_clocks {
             set distance $span
         }
     }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    foreach pin [$best getITerms] {
+        if {[$pin isOutputSignal]} {
+            set leaf [$pin getInst]
+        }
+    }
+    set parent [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] memory_clock_buffer_$count]
+    set net [odb::dbNet_create $block memory_clock_net_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] beside [$leaf getName]"
+    incr count
 }
+detailed_placement
 
 # Time ports against the tree, with scan_en free so that the shift paths
 # get hold repair too

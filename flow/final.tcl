@@ -15,10 +15,13 @@ check_supplies
 
 # Write the layout, the netlist and the parasitics
 save_stage 11_final
-write_verilog -remove_cells [list $tap_cell] $results/11_final.v
+write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $results/11_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/11_final.spef
 write_sdc $results/11_final.sdc
 
 # Stream out
 run_hook final
+
+# Write the logic for the equivalence check last, since it takes cells out
+write_logic_netlist $results/11_final_logic.v

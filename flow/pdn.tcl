@@ -14,6 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 build_level_grid
 pdngen
 
+# Keep the level's own signal wires off what it leaves to the level above,
+# once the straps stand
+if {[llength [info procs block_level_layers]]} {
+    block_level_layers
+}
+
 # Check every supply
 check_supplies
 foreach net {VDD VSS} {

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 puts "repair: $design"
-load_stage 5_spares
+load_stage 5_stitch
 check_constraints
 estimate_parasitics -placement
 
@@ -52,28 +52,4 @@ close $channel
 save_stage 6_placed
 write_verilog -remove_cells [list $tap_cell] $results/6_placed.v
 
-# Write the logic alone for the equivalence check. The spares read and drive
-# nothing, and the scan outputs, which carry functional data once stitched,
-# are left out on both sides, since the check holds scan_en at 0.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setDoNotTouch 0
-        odb::dbInst_destroy $inst
-    }
-}
-foreach port [$block getBTerms] {
-    if {[string match scan_out* [$port getName]]} {
-        odb::dbBTerm_destroy $port
-    }
-}
-set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] scan_input_tie]
-set zero [odb::dbNet_create $block scan_input_zero]
-[$tie findITerm [lindex $tie_low 1]] connect $zero
-foreach inst [$block getInsts] {
-    set scan_input [$inst findITerm SI]
-    if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
-        $scan_input connect $zero
-    }
-}
-write_verilog -remove_cells [list $tap_cell] $results/6_placed_logic.v
+write_logic_netlist $results/6_placed_logic.v

@@ -21,11 +21,13 @@ proc worst_from {channel label pattern} {
 }
 
 if {$design eq "cls_lane"} {
-    # Flags and L4 port class IDs ahead of the hash, where the fragment
-    # change puts its forcing gates. The plan wants 150 ps in the base.
+    # Flags and L4 port class IDs ahead of the hash and the key, where the
+    # fragment change puts its forcing gates. The plan wants 150 ps in the base.
     worst_from $channel "flags at edge 6" {flags_stage[6]*}
-    worst_from $channel "source port class ID" {g_field[2].u_search.class_id*}
-    worst_from $channel "destination port class ID" {g_field[3].u_search.class_id*}
+    worst_from $channel "source port class ID, hash copy" {g_field[2].u_search.hash_id*}
+    worst_from $channel "destination port class ID, hash copy" {g_field[3].u_search.hash_id*}
+    worst_from $channel "source port class ID, key" {g_field[2].u_search.class_id*}
+    worst_from $channel "destination port class ID, key" {g_field[3].u_search.class_id*}
 } else {
     # Result link, where the double-miss tap adds load in the respin
     foreach lane {0 1 2 3} {

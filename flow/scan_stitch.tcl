@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 puts "scan_stitch: $design"
-load_stage 4_global
+load_stage 5_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -122,10 +122,39 @@ proc stitch_chain {index clock head_net port_name ordered} {
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
+        remove_idle_net $old
     }
     $port connect $previous
     puts $chain_file "chain $index clock $clock length $length"
     puts "scan_stitch: chain $index on $clock, $length flops, ends at [$last getName]"
+}
+
+# Remove a net that drives nothing, with the cells that only fed it, such as
+# the constant that the RTL puts on a scan output
+proc remove_idle_net {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_idle_net $input
+        }
+    }
 }
 
 # Give a port a net if it has none
@@ -206,4 +235,4 @@ if {$open} {
 
 global_connect
 check_supplies
-save_stage 4_stitch
+save_stage 5_stitch

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 puts "spares: $design"
-load_stage 4_stitch
+load_stage 4_global
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -20,14 +20,16 @@ foreach name [concat $cluster_cells [lindex $tie_low 0]] {
     set cluster_area [expr {$cluster_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the spares at 2% of the standard cell area, flops included
+# Measure the standard cell area, flops included
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set clusters [expr {int(ceil(0.02 * $cell_area / $cluster_area))}]
+# Size the spares for 2% of the final cell area. Repair, the clock tree and
+# the spares themselves add about a tenth to the area after this stage.
+set clusters [expr {int(ceil(0.023 * $cell_area / $cluster_area))}]
 puts "spares: $clusters clusters of [format %.2f $cluster_area] um2 for [format %.0f $cell_area] um2 of cells"
 
 # Find the free spots of an even grid over the core, outside the macros and their halos
@@ -41,37 +43,65 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
 }
-proc free_spots {core macros columns rows} {
-    set spots {}
-    set step_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
-    set step_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
-    for {set row 0} {$row < $rows} {incr row} {
-        for {set column 0} {$column < $columns} {incr column} {
-            set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
-            set y [expr {round([$core yMin] + ($row + 0.5) * $step_y)}]
-            set inside 0
-            foreach box $macros {
-                lassign $box x0 y0 x1 y1
-                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-                    set inside 1
-                }
-            }
-            if {!$inside} {
-                lappend spots [list $x $y]
+
+# List the spots of a fine grid, about forty for each cluster, where a
+# cluster stays clear of the macros and their halos
+set cluster_width [expr {round(5.4 * $dbu)}]
+set cluster_height [expr {round(0.54 * $dbu)}]
+set pitch [expr {round(sqrt(double([$core dx]) * [$core dy] / ($clusters * 40)))}]
+set candidates {}
+for {set y [$core yMin]} {$y + $cluster_height <= [$core yMax]} {incr y $pitch} {
+    for {set x [$core xMin]} {$x + $cluster_width <= [$core xMax]} {incr x $pitch} {
+        set clear 1
+        foreach box $macros {
+            lassign $box x0 y0 x1 y1
+            if {$x < $x1 && $x + $cluster_width > $x0 && $y < $y1 && $y + $cluster_height > $y0} {
+                set clear 0
+                break
             }
         }
+        if {$clear} {
+            lappend candidates [list $x $y]
+        }
     }
-    return $spots
 }
-set aspect [expr {([$core dy]) / double([$core dx])}]
-set columns [expr {max(1, int(sqrt($clusters / $aspect)))}]
-while {1} {
-    set rows [expr {max(1, int(ceil($columns * $aspect)))}]
-    set spots [free_spots $core $macros $columns $rows]
-    if {[llength $spots] >= $clusters} break
-    incr columns
+
+# Spread the clusters by taking, each time, the spot farthest from those
+# already taken, starting from the middle of the core
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set gaps {}
+foreach spot $candidates {
+    lassign $spot x y
+    lappend gaps [expr {hypot($x - $middle_x, $y - $middle_y)}]
 }
-set spots [lrange $spots 0 [expr {$clusters - 1}]]
+set first 0
+set least [lindex $gaps 0]
+for {set index 1} {$index < [llength $gaps]} {incr index} {
+    if {[lindex $gaps $index] < $least} {
+        set least [lindex $gaps $index]
+        set first $index
+    }
+}
+set spots {}
+set next $first
+for {set count 0} {$count < $clusters} {incr count} {
+    lassign [lindex $candidates $next] spot_x spot_y
+    lappend spots [list $spot_x $spot_y]
+    set farthest -1.0
+    set index 0
+    foreach spot $candidates gap $gaps {
+        lassign $spot x y
+        set gap [expr {$count ? min($gap, hypot($x - $spot_x, $y - $spot_y)) : hypot($x - $spot_x, $y - $spot_y)}]
+        lset gaps $index $gap
+        if {$gap > $farthest} {
+            set farthest $gap
+            set next $index
+        }
+        incr index
+    }
+}
+puts "spares: [llength $spots] spots chosen from [llength $candidates], farthest free spot [format %.1f [expr {$farthest / $dbu}]] um away"
 
 # Add the clusters that the level reserves for a planned change
 if {[llength [info procs level_spare_spots]]} {
@@ -80,8 +110,9 @@ if {[llength [info procs level_spare_spots]]} {
     set spots [concat $spots $reserved]
 }
 
-# Make the clusters. Inputs are tied low, gates keep dont_touch, and the flop
-# stays on the clock and scan enable so that the tree and the chains can take it.
+# Make the clusters. Inputs are tied low and gates keep dont_touch. The flop
+# stays on the clock and scan enable, and the chains are stitched after this
+# stage, so that a change that uses it finds it on a clock leaf and a chain.
 set clock_net [[$block findBTerm $clock_pin] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set spare_gates {}

@@ -60,3 +60,10 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by location after global placement"

@@ -32,3 +32,10 @@ sdc = ["constraints/cls_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cls_top.sdc"]
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by location after global placement"
