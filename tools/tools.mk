@@ -7,7 +7,7 @@ TOOLS_SYNTH_THREADS := 8
 TOOLS_PNR_THREADS := 4
 TOOLS_EQ_THREADS := 4
 TOOLS_RTL := $(wildcard rtl/*.sv)
-TOOLS_FLOW := flow/common.tcl
+TOOLS_FLOW := flow/common.tcl tools/hooks/constraints.tcl
 TOOLS_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOOLS_RUN := set -o pipefail;
 
@@ -43,16 +43,16 @@ build/%/3_scan.odb: build/%/2_pdn.odb flow/scan_swap.tcl
 build/%/4_global.odb: build/%/3_scan.odb flow/place.tcl
 	$(call tools_stage,place,$*)
 
-build/%/4_stitch.odb: build/%/4_global.odb flow/scan_stitch.tcl
-	$(call tools_stage,scan_stitch,$*)
-
-build/%/5_spares.odb: build/%/4_stitch.odb flow/spares.tcl
+build/%/5_spares.odb: build/%/4_global.odb flow/spares.tcl
 	$(call tools_stage,spares,$*)
 
-build/%/6_placed.odb: build/%/5_spares.odb flow/repair.tcl
+build/%/5_stitch.odb: build/%/5_spares.odb flow/scan_stitch.tcl
+	$(call tools_stage,scan_stitch,$*)
+
+build/%/6_placed.odb: build/%/5_stitch.odb flow/repair.tcl
 	$(call tools_stage,repair,$*)
 
-build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl
+build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl tools/hooks/cts_skew.tcl
 	$(call tools_stage,cts,$*)
 
 build/%/8_grt.odb: build/%/7_cts.odb flow/global_route.tcl
@@ -100,12 +100,12 @@ TOOLS_EQ_BOXES_cls_top = --blackbox cls_lane --lib build/cls_lane/cls_lane_slow.
 TOOLS_EQ_VIEWS_cls_top = in/cls_lane_slow.lib
 TOOLS_EQ_LIST = $(subst $(TOOLS_SPACE),$(TOOLS_COMMA) ,$(strip $(foreach lib,$(TOOLS_EQ_LIBS) $(TOOLS_EQ_MACROS_$*) $(TOOLS_EQ_VIEWS_$*),'$(lib)')))
 
-eqcheck-%: build/%/6_placed.odb tools/eqcheck/%.yaml
+eqcheck-%: build/%/11_final.odb tools/eqcheck/%.yaml
 	rm -rf build/$*/eqcheck
 	mkdir -p build/$*/eqcheck/in
 	$(TOOLS_RUN) gatesyn ref --top $* $(foreach lib,$(TOOLS_EQ_LIBS) $(TOOLS_EQ_MACROS_$*),--lib $(lib)) $(TOOLS_EQ_BOXES_$*) \
 	    --remove-port scan_out -o build/$*/eqcheck/in/ref.v --findings build/$*/eqcheck/in/ref.findings rtl/cls_pkg.sv rtl/$*.sv -y rtl 2>&1 | tee build/$*/eqcheck/ref.log
-	cp build/$*/6_placed_logic.v build/$*/eqcheck/in/net.v
+	cp build/$*/11_final_logic.v build/$*/eqcheck/in/net.v
 	cp -r build/$*/hints build/$*/eqcheck/in/hints
 	$(if $(TOOLS_EQ_VIEWS_$*),cp build/cls_lane/cls_lane_slow.lib build/$*/eqcheck/in/)
 	sed -e "s|@LIBRARIES@|$(TOOLS_EQ_LIST)|" -e "s|@THREADS@|$(TOOLS_EQ_THREADS)|" tools/eqcheck/$*.yaml > build/$*/eqcheck/job.yaml
