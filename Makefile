@@ -9,7 +9,7 @@ include targets.mk
 -include model/model.mk
 
 .PHONY: all ci check-function check-layout place early equivalence check-floorplan
-.PHONY: cases test-model clean picture
+.PHONY: cases test-model clean picture check-route-bad
 
 all: place
 
@@ -27,6 +27,22 @@ early: $(LEVELS:%=early-%)
 equivalence: $(LEVELS:%=eqcheck-%)
 check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-bad
 check-layout: place early equivalence check-floorplan
+
+# Routed layout against the router's counts and the slack that pending lists
+check-route-%: build/%/11_final.odb
+	python3 scripts/check_route.py --level $*
+
+# The check must fail on an unrouted net and an unlisted setup miss
+check-route-bad:
+	@mkdir -p build
+	@if python3 scripts/check_route.py --level cls_lane --results tests/cases/route_bad \
+	    --pending tests/cases/route_bad/pending > build/check_route_bad.log; then \
+	    cat build/check_route_bad.log; echo "check-route-bad: the bad case passed"; exit 1; \
+	fi
+	@cat build/check_route_bad.log
+	@grep -q "^FAIL unrouted: 3" build/check_route_bad.log
+	@grep -q "^FAIL setup: worst slack -12.00 ps" build/check_route_bad.log
+	@echo "check-route-bad: the unrouted net and the unlisted miss fail, as they should"
 
 # Regenerate the bench's cases from the reference model
 cases:
