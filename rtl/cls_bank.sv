@@ -334,7 +334,20 @@ module cls_bank
     .ctr_result_value(ctr_result_value)
   );
 
-  taken_from_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|rsp_taken) |-> rsp_count != 3'd0);
-  one_rsp_taker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rsp_taken & (rsp_taken - 1'b1)) == '0);
+`ifndef SYNTHESIS
+  // Check only after a reset, since the registers power up unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  taken_from_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (|rsp_taken) |-> rsp_count != 3'd0);
+  one_rsp_taker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (rsp_taken & (rsp_taken - 1'b1)) == '0);
+`endif
 
 endmodule

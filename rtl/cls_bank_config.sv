@@ -219,6 +219,19 @@ module cls_bank_config
     end
   end
 
-  one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_in_valid && !cfg_in_reply && busy && (xp_owned || ctr_owned)));
+`ifndef SYNTHESIS
+  // Check only after a reset, since the registers power up unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(cfg_in_valid && !cfg_in_reply && busy && (xp_owned || ctr_owned)));
+`endif
 
 endmodule

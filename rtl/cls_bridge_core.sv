@@ -130,8 +130,21 @@ module cls_bridge_core
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset, since the registers power up unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (side_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Handshake order
-  assert property (@(posedge clk) disable iff (side_reset !== 1'b0) start |-> !ack && !outstanding);
-  assert property (@(posedge clk) disable iff (side_reset !== 1'b0) ack |-> !outstanding);
+  assert property (@(posedge clk) disable iff (side_reset !== 1'b0 || !reset_seen) start |-> !ack && !outstanding);
+  assert property (@(posedge clk) disable iff (side_reset !== 1'b0 || !reset_seen) ack |-> !outstanding);
+`endif
 
 endmodule

@@ -87,9 +87,22 @@ module cls_lane_admit #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset, since the registers power up unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) tokens <= TOKEN_W'(TOKENS));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) skid_count <= 2'd2);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && skid_count == 2'd2));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) tokens <= TOKEN_W'(TOKENS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) skid_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(push && skid_count == 2'd2));
+`endif
 
 endmodule

@@ -224,14 +224,27 @@ module cls_lane_issue (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset, since the registers power up unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= COUNT_W'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !queued || (head_bank_a == head.bank_a && head_bank_b == head.bank_b));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lookup_valid && count == COUNT_W'(DEPTH)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) count <= COUNT_W'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !queued || (head_bank_a == head.bank_a && head_bank_b == head.bank_b));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(lookup_valid && count == COUNT_W'(DEPTH)));
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) credits_a[g] <= 2'(BANK_ENTRIES));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) credits_b[g] <= 2'(BANK_ENTRIES));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) credits_a[g] <= 2'(BANK_ENTRIES));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) credits_b[g] <= 2'(BANK_ENTRIES));
   end
+`endif
 
 endmodule

@@ -132,9 +132,22 @@ module cls_lane_rob (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset, since the registers power up unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= (TAG_W+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (take_a & done_a) == '0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (take_b & done_b) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) count <= (TAG_W+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (take_a & done_a) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (take_b & done_b) == '0);
+`endif
 
 endmodule

@@ -58,7 +58,20 @@ module cls_shift_fifo #(
 
   assign head = entry[0];
 
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_W'(DEPTH)));
+`ifndef SYNTHESIS
+  // Check only after a reset, since the registers power up unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && count == '0));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && !pop && count == COUNT_W'(DEPTH)));
+`endif
 
 endmodule
