@@ -102,8 +102,10 @@ set_output_delay {*}$ring_outside -max $scan_out_max $ring_scan_out
 set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
 # Resets are asynchronous and meet a three-stage synchronizer in their own
-# domain first, so each keeps a bound of one core period and no hold check
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# domain first, so each keeps a bound of one core period and no hold check.
+# Their delay counts from the clock source, because the bound ignores clock
+# latency and a reference pin would add the tree's delay to the arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
