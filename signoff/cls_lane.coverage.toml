@@ -3,7 +3,7 @@
 [[coverage.exclude]]
 module = "cls_lane_config"
 text = ["if (init_done) begin"]
-reason = "The top sends a configuration request only after STATUS.INIT_DONE, which rises after every lane's own node memory pass, so a request never waits in SLOT_ASK for the lane's init_done."
+reason = "The bridge sends a configuration request only while INIT_DONE is set, and INIT_DONE rises after every lane's own node memory pass, so a request never reaches SLOT_ASK with the lane's init_done low."
 
 [[coverage.exclude]]
 module = "cls_lane_config"
@@ -12,5 +12,5 @@ reason = "The bridge keeps one request on the chain at a time and waits 128 cycl
 
 [[coverage.exclude]]
 module = "cls_lane_config"
-text = ["default: begin", "state <= IDLE;"]
-reason = "Defensive default of the request sequence. The five states use every reachable code, and the reset puts the register in IDLE."
+text = ["default: begin"]
+reason = "Defensive default of the request sequence. Five of the eight codes of the state register are states, every transition leads to one of them, and the reset loads IDLE."

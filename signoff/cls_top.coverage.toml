@@ -3,7 +3,7 @@
 [[coverage.exclude]]
 module = "cls_lane_config"
 text = ["if (init_done) begin"]
-reason = "The top sends a configuration request only after STATUS.INIT_DONE, which rises after every lane's own node memory pass, so a request never waits in SLOT_ASK for the lane's init_done."
+reason = "The bridge sends a configuration request only while INIT_DONE is set, and INIT_DONE rises after every lane's own node memory pass, so a request never reaches SLOT_ASK with the lane's init_done low."
 
 [[coverage.exclude]]
 module = "cls_lane_config"
@@ -12,10 +12,10 @@ reason = "The bridge keeps one request on the chain at a time and waits 128 cycl
 
 [[coverage.exclude]]
 module = "cls_lane_config"
-text = ["default: begin", "state <= IDLE;"]
-reason = "Defensive default of the request sequence. The five states use every reachable code, and the reset puts the register in IDLE."
+text = ["default: begin"]
+reason = "Defensive default of the request sequence. Five of the eight codes of the state register are states, every transition leads to one of them, and the reset loads IDLE."
 
 [[coverage.exclude]]
 module = "cls_bridge_core"
 text = ["cfg_in_reply ? cfg_in_op : STATUS_BAD_ADDRESS"]
-reason = "The ring stop refuses every address outside regions 0 to 4, and in those regions some chain node owns every lane, bank and offset. With one request on the chain at a time no node is busy with another, so a request never comes back unclaimed. The BAD_ADDRESS arm is a defensive default."
+reason = "The ring stop refuses every address outside regions 0 to 4, and in those regions a chain node owns every lane, bank and offset. With one request on the chain at a time no owner is busy with another, so a request never comes back unclaimed. The BAD_ADDRESS arm is a defensive default."

@@ -39,3 +39,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains by location after global placement"
+
+# Project faults: each must turn its bench run from pass to fail
+[[fault]]
+patch = "tests/cases/bridge_stale_reply.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/cases/stop_ok_on_core_reset.patch"
+fails = "bench:run/test=core_reset"

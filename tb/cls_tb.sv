@@ -30,8 +30,8 @@ module cls_tb;
   // Clocks and resets
   logic clk;
   logic ring_clk;
-  logic rst_n;
-  logic ring_rst_n;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
 
   // Lane ports
   logic hdr_valid [LANES];
@@ -209,14 +209,20 @@ module cls_tb;
   end
 
   // Count rising edges seen while each reset is low
-  int core_low_edges;
-  int ring_low_edges;
+  int core_low_edges = 0;
+  int ring_low_edges = 0;
+
+  // Core ports are unknown from power-up until the first core reset takes hold
+  bit core_ports_known = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       core_low_edges <= core_low_edges + 1;
     end else begin
       core_low_edges <= 0;
+    end
+    if (!rst_n && core_low_edges + 1 >= CORE_RESET_GRACE) begin
+      core_ports_known <= 1'b1;
     end
   end
 
@@ -420,9 +426,11 @@ module cls_tb;
         drive_lane(lane);
       end
       #(1ps);
-      monitor_core_state();
-      for (int lane = 0; lane < LANES; lane++) begin
-        monitor_lane(lane);
+      if (core_ports_known) begin
+        monitor_core_state();
+        for (int lane = 0; lane < LANES; lane++) begin
+          monitor_lane(lane);
+        end
       end
       if (core_waiting_init && lane_up[0] && lane_up[1] && lane_up[2] && lane_up[3]) begin
         core_waiting_init = 0;
@@ -568,6 +576,7 @@ module cls_tb;
   int ring_ready_percent;
   longint replies_seen;
   longint forwards_seen;
+  longint stop_replies;
 
   // Posting only queues the request; the ring loop models it in order
   function automatic int ring_post(logic [3:0] op, logic [31:0] addr, logic [63:0] data, int expect_kind,
@@ -815,12 +824,14 @@ module cls_tb;
     requests[id].done = 1;
     requests[id].status = status;
     requests[id].reply_data = data;
+    requests[id].reply_time = $realtime;
     open_requests--;
   endfunction
 
   function automatic void judge_out_message(logic [63:0] header, logic [63:0] data);
     logic [127:0] expected;
     if (header[55:48] == STOP_ID) begin
+      stop_replies++;
       judge_reply(header, data);
       if (stop_pending > 0) begin
         stop_pending--;
@@ -1972,6 +1983,110 @@ module cls_tb;
     note($sformatf("%s: ring reset in each of %0d ring cycles", what, cycles));
   endtask
 
+  // Wait out the initialization pass at its specified limit and the INIT_DONE synchronizer, without polling
+  task automatic wait_init_limit(real rise_time);
+    real ready_at;
+    wait_core_up();
+    ready_at = rise_time + real'(INIT_LIMIT_CYCLES) * period_ns + SYNC_MARGIN_NS;
+    if ($realtime < ready_at) begin
+      #(ready_at - $realtime);
+    end
+  endtask
+
+  // Ring reset while a read is in flight, then a read of a register that holds other data
+  task automatic stale_reply_sweep(string what, logic [31:0] first_address, logic [63:0] first_data,
+                                   logic [31:0] second_address, logic [63:0] second_data, int cycles,
+                                   bit after_core_reset);
+    int first;
+    int second;
+    int replies;
+    int expected;
+    longint start;
+    longint replies_before;
+    logic [7:0] status;
+    logic [63:0] data;
+    for (int offset = 0; offset < cycles; offset++) begin
+      // Begin from a core reset, so that the first read gets the first tag
+      if (after_core_reset) begin
+        core_reset_pulse(reset_min_ns);
+        wait_init_limit($realtime);
+      end
+
+      // Post off the falling edge, where the ring loop takes posted requests
+      @(negedge ring_clk);
+      #(1.0);
+      start = ring_cycle;
+      replies_before = stop_replies;
+      first = ring_post(OP_READ, first_address, '0, EXP_ANY);
+      while (ring_cycle < start + offset) begin
+        @(negedge ring_clk);
+      end
+      ring_reset_pulse(reset_min_ns);
+
+      // The next read must get its own data and nothing else
+      second = ring_post(OP_READ, second_address, '0, EXP_ANY);
+      ring_wait(second, status, data);
+      if (status != ST_OK) begin
+        fail($sformatf("%s, ring reset at ring cycle %0d: next read gives status %0d", what, offset, status));
+      end else if (data === first_data) begin
+        fail($sformatf("%s, ring reset at ring cycle %0d: next read of %08h returns %016h, the reply to the read of %08h from before the reset",
+                       what, offset, second_address, data, first_address));
+      end else if (data !== second_data) begin
+        fail($sformatf("%s, ring reset at ring cycle %0d: next read of %08h returns %016h, expected %016h", what,
+                       offset, second_address, data, second_data));
+      end
+      if (requests[first].status == ST_OK && requests[first].reply_data !== first_data) begin
+        fail($sformatf("%s, ring reset at ring cycle %0d: read that finished before the reset returns %016h", what,
+                       offset, requests[first].reply_data));
+      end else if (requests[first].status != ST_OK && requests[first].status != ST_DROPPED) begin
+        fail($sformatf("%s, ring reset at ring cycle %0d: read cut off by the reset answered with status %0d", what,
+                       offset, requests[first].status));
+      end
+      expected = (requests[first].status == ST_OK) ? 2 : 1;
+      replies = int'(stop_replies - replies_before);
+      if (replies != expected) begin
+        fail($sformatf("%s, ring reset at ring cycle %0d: %0d replies for %0d answered reads", what, offset, replies,
+                       expected));
+      end
+    end
+
+    // Leave time for a late stale reply after the last read
+    wait_cycles(400);
+    if (stop_replies != replies_seen) begin
+      fail($sformatf("%s: %0d replies left the stop, %0d of them answer a request", what, stop_replies, replies_seen));
+    end
+    note($sformatf("%s: ring reset in each of %0d ring cycles, next read answered with its own data", what,
+                   cycles));
+  endtask
+
+  // Stale replies after a ring reset, from the status node, a lane and a bank
+  task automatic test_stale_replies();
+    longint start;
+    int span;
+    logic [7:0] status;
+    logic [63:0] data;
+    lanes_drain();
+    ring_drain();
+
+    // Length of an ID read, to size the sweeps
+    @(negedge ring_clk);
+    start = ring_cycle;
+    ring_do(OP_READ, 32'h0000_0000, '0, EXP_MODEL, status, data);
+    span = int'(ring_cycle - start);
+
+    // First read after a core reset, answered in the middle of the chain
+    stale_reply_sweep("ID read after a core reset", 32'h0000_0000, ID_VALUE, 32'h0000_0001, 64'd1, span + 3, 1);
+
+    // Level-three word of lane 0 and counter of bank 0, with every lane busy.
+    // A node memory read then waits for an admission slot, so its reply comes later.
+    rule_percent = 0;
+    traffic_start(100, 60);
+    stale_reply_sweep("level-three read under traffic", word_address(0, 3, 9, 1), '0, 32'h0000_0000, ID_VALUE,
+                      span + 3, 0);
+    stale_reply_sweep("counter read under traffic", counter_address(0, 17), '0, 32'h0000_0001, 64'd1, span + 3, 0);
+    lanes_drain();
+  endtask
+
   task automatic test_ring_reset();
     int id;
     int rule;
@@ -2031,6 +2146,250 @@ module cls_tb;
     focus_percent = 0;
     lanes_drain();
     read_counters();
+    test_stale_replies();
+  endtask
+
+  // Core reset that falls after a given delay
+  task automatic core_reset_after(real delay_ns, real length_ns);
+    #(delay_ns);
+    rst_n = 1'b0;
+    core_fall_time.push_back($realtime);
+    core_ready_time.push_back(1.0e30);
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Judge the reply to a request in progress when rst_n fell
+  // The interface gives no time for a core reset to reach the ring stop. The
+  // bench allows four clk edges for the core synchronizer and the bridge
+  // register and one more for late resolution, four ring_clk edges for the ring
+  // synchronizer and the bridge register, and three for a reply that the stop
+  // had just taken to leave. The ring loop records a transfer half a ring cycle
+  // before its edge.
+  function automatic void judge_pending(string what, int id, real fall_time, bit check_data, logic [63:0] value);
+    real reach_ns;
+    real accept_edge;
+    real reply_edge;
+    reach_ns = 5.0 * period_ns + 7.0 * RING_PERIOD_NS;
+    accept_edge = requests[id].accept_time + RING_PERIOD_NS / 2.0;
+    reply_edge = requests[id].reply_time + RING_PERIOD_NS / 2.0;
+    if (!requests[id].done || requests[id].status == ST_NOT_READY) begin
+      return;
+    end
+    if (requests[id].status != ST_OK) begin
+      fail($sformatf("%s: status %0d, expected NOT_READY", what, requests[id].status));
+    end else if (accept_edge >= fall_time) begin
+      fail($sformatf("%s: taken %0.3f ns after rst_n fell, answered OK", what, accept_edge - fall_time));
+    end else if (reply_edge > fall_time + reach_ns) begin
+      fail($sformatf("%s: answered OK %0.3f ns after rst_n fell, NOT_READY expected after %0.1f ns", what,
+                     reply_edge - fall_time, reach_ns));
+    end else if (check_data && requests[id].reply_data !== value) begin
+      fail($sformatf("%s: answered OK with %016h, expected %016h", what, requests[id].reply_data, value));
+    end
+  endfunction
+
+  // Wait for the initialization pass and see that nothing else left the stop
+  task automatic pending_settle(string what, real rise_time, longint replies_before);
+    wait_init_limit(rise_time);
+    if (stop_replies - replies_before != 1) begin
+      fail($sformatf("%s: %0d replies to one request", what, stop_replies - replies_before));
+    end
+  endtask
+
+  // Requests that the stop takes while a core reset is on its way to the ring side
+  task automatic pending_reset_near_accept();
+    int id;
+    int post_cycles;
+    real fall_delay;
+    real fall_time;
+    longint replies_before;
+    logic [7:0] status;
+    logic [63:0] data;
+    logic [31:0] address;
+    logic [63:0] value;
+    string what;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = -2; step <= 5; step++) begin
+        address = key_address((step + 2) % LANES, step + 2, 1, 3, 4);
+        value = 64'h0000_0000_0000_A500 | 64'(step + 2);
+        what = $sformatf("%s taken %0d ring cycles after rst_n fell", (pass == 0) ? "ID read" : "key write", step);
+        ring_drain();
+
+        // A posted request's data flit is taken at the second rising edge after
+        // the post, and rst_n falls step ring cycles before that edge
+        post_cycles = (step > 1) ? step - 1 : 0;
+        @(posedge ring_clk);
+        fall_delay = RING_PERIOD_NS * real'(post_cycles + 2 - step) - 0.3 - 0.001 * real'($urandom_range(0, 3400));
+        replies_before = stop_replies;
+        fork
+          begin
+            #(RING_PERIOD_NS * real'(post_cycles) + 0.2);
+            if (pass == 0) begin
+              id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_ANY);
+            end else begin
+              id = ring_post(OP_WRITE, address, value, EXP_ANY);
+            end
+          end
+          core_reset_after(fall_delay, reset_min_ns);
+        join
+        fall_time = core_fall_time[core_fall_time.size() - 1];
+        pending_settle(what, $realtime, replies_before);
+        ring_wait(id, status, data);
+        judge_pending(what, id, fall_time, pass == 0, ID_VALUE);
+
+        // Served normally after the pass, with the write's effect cleared
+        id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_MODEL);
+        id = ring_post(OP_READ, address, '0, EXP_MODEL);
+        ring_drain();
+      end
+    end
+    note("requests taken around a core reset's arrival answered once");
+  endtask
+
+  // Core reset in each ring cycle of a read after the stop has taken it
+  task automatic pending_reset_sweep(int cycles);
+    int id;
+    real rise_time;
+    longint replies_before;
+    logic [7:0] status;
+    logic [63:0] data;
+    logic [31:0] address;
+    logic [63:0] value;
+    string what;
+    int field;
+    for (int offset = 0; offset < cycles; offset++) begin
+      // Key reads with a value written first, and counter reads
+      field = offset % FIELDS;
+      if (offset % 2 == 0) begin
+        address = key_address((offset / 2) % LANES, field, 0, 0, offset % NODE_KEYS);
+        value = (64'h0000_0000_C0DE_0100 + 64'(offset)) & 64'(field_mask(field));
+        ring_do(OP_WRITE, address, value, EXP_MODEL, status, data);
+        what = $sformatf("key read, core reset %0d ring cycles after it was taken", offset);
+      end else begin
+        address = counter_address(offset % BANKS, 3 * offset);
+        value = '0;
+        what = $sformatf("counter read, core reset %0d ring cycles after it was taken", offset);
+      end
+
+      replies_before = stop_replies;
+      id = ring_post(OP_READ, address, '0, EXP_ANY);
+      while (!requests[id].accepted) begin
+        @(posedge ring_clk);
+      end
+      repeat (offset) @(posedge ring_clk);
+      core_reset_after(0.3 + 0.001 * real'($urandom_range(0, 3400)), reset_min_ns);
+      rise_time = $realtime;
+      ring_wait(id, status, data);
+      judge_pending(what, id, core_fall_time[core_fall_time.size() - 1], 1, value);
+      pending_settle(what, rise_time, replies_before);
+      id = ring_post(OP_READ, address, '0, EXP_MODEL);
+      id = ring_post(OP_READ, 32'h0000_0000, '0, EXP_MODEL);
+      ring_drain();
+    end
+    note($sformatf("core reset in each of %0d ring cycles of a read answered once", cycles));
+  endtask
+
+  // Core reset during writes, with and without staged parts
+  task automatic pending_reset_writes(int cycles);
+    int id;
+    int offsets [3];
+    real rise_time;
+    longint replies_before;
+    logic [7:0] status;
+    logic [63:0] data;
+    logic [31:0] address;
+    string what;
+    int bank;
+    int row;
+    int lane;
+    int field;
+    int node;
+    offsets = '{1, cycles / 2, cycles - 3};
+    for (int kind = 0; kind < 4; kind++) begin
+      foreach (offsets[i]) begin
+        bank = 4 * kind + i;
+        row = 40 + 16 * i + kind;
+        lane = i;
+        field = kind + 2;
+        node = 8 * (i + 1) + kind;
+
+        // Stage the earlier parts, then the write that the reset meets
+        case (kind)
+          0: begin
+            address = key_address(lane, field, 1, i + 2, kind);
+            what = "key write";
+          end
+          1: begin
+            id = ring_post(OP_WRITE, row_address(bank, row, 0), 64'h0123_4567_89AB_CDEF, EXP_MODEL);
+            address = row_address(bank, row, 1);
+            what = "row write";
+          end
+          2: begin
+            for (int part = 0; part < 3; part++) begin
+              id = ring_post(OP_WRITE, word_address(lane, field, node, part), 64'hF00D_0000 + 64'(part), EXP_MODEL);
+            end
+            address = word_address(lane, field, node, 3);
+            what = "level-three write";
+          end
+          default: begin
+            address = row_address(bank, row, 0);
+            what = "staged row part";
+          end
+        endcase
+        ring_drain();
+        what = $sformatf("%s, core reset %0d ring cycles after it was taken", what, offsets[i]);
+
+        replies_before = stop_replies;
+        id = ring_post(OP_WRITE, address, 64'h0000_0002_0000_7777, EXP_ANY);
+        while (!requests[id].accepted) begin
+          @(posedge ring_clk);
+        end
+        repeat (offsets[i]) @(posedge ring_clk);
+        core_reset_after(0.3 + 0.001 * real'($urandom_range(0, 3400)), reset_min_ns);
+        rise_time = $realtime;
+        ring_wait(id, status, data);
+        judge_pending(what, id, core_fall_time[core_fall_time.size() - 1], 0, '0);
+        pending_settle(what, rise_time, replies_before);
+
+        // Nothing written and nothing staged survives the pass
+        case (kind)
+          0: begin
+            id = ring_post(OP_READ, address, '0, EXP_MODEL);
+          end
+          1, 3: begin
+            id = ring_post(OP_READ, row_address(bank, row, 0), '0, EXP_MODEL);
+            id = ring_post(OP_READ, row_address(bank, row, 1), '0, EXP_MODEL);
+            id = ring_post(OP_WRITE, row_address(bank, row, 1), 64'h0000_0003_0000_1111, EXP_MODEL);
+          end
+          default: begin
+            for (int part = 0; part < 4; part++) begin
+              id = ring_post(OP_READ, word_address(lane, field, node, part), '0, EXP_MODEL);
+            end
+            id = ring_post(OP_WRITE, word_address(lane, field, node, 3), 64'h1111, EXP_MODEL);
+          end
+        endcase
+        ring_drain();
+      end
+    end
+    note("writes met by a core reset left nothing behind");
+  endtask
+
+  // Core reset with a ring request in progress
+  task automatic test_pending_resets();
+    longint start;
+    int span;
+    logic [7:0] status;
+    logic [63:0] data;
+    lanes_drain();
+    ring_drain();
+    @(negedge ring_clk);
+    start = ring_cycle;
+    ring_do(OP_READ, 32'h0000_0000, '0, EXP_MODEL, status, data);
+    span = int'(ring_cycle - start);
+    note($sformatf("one ID read takes %0d ring cycles", span));
+    pending_reset_near_accept();
+    pending_reset_sweep(span);
+    pending_reset_writes(span);
   endtask
 
   // Core reset alone, in traffic and across ring transfers
@@ -2137,6 +2496,7 @@ module cls_tb;
     traffic_start(100, 100);
     wait_cycles(300);
     lanes_drain();
+    test_pending_resets();
   endtask
 
   // Both resets at the minimum length from a busy start
@@ -2258,6 +2618,7 @@ module cls_tb;
     ring_ready_percent = 100;
     replies_seen = 0;
     forwards_seen = 0;
+    stop_replies = 0;
     rule_percent = 60;
     focus_percent = 0;
     focus_key = '0;
