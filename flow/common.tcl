@@ -145,6 +145,9 @@ proc check_constraints {} {
     set gaps {}
     set listed 0
     foreach line [split $text \n] {
+        if {[regexp {^\[(INFO|WARNING) } $line]} {
+            continue
+        }
         if {[regexp {^Warning: There (is|are) ([0-9]+) unconstrained endpoint} $line -> verb count]} {
             set listed $count
         } elseif {[regexp {^Warning} $line] || ([string trim $line] ne "" && ![string match */SI [string trim $line]])} {
@@ -161,7 +164,7 @@ proc check_constraints {} {
 # Follow a clock pin back through clock gates and buffers to its port
 proc clock_port {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
             return ""
         }
@@ -260,11 +263,12 @@ proc save_stage {name} {
 
 # Write the logic alone for the equivalence check. The spares read and drive
 # nothing, and the scan outputs, which carry functional data once stitched,
-# are left out on both sides, since the check holds scan_en at 0. Scan inputs
-# that lose their driver with the spare flops are tied low.
+# are left out on both sides, since the check holds scan_en at 0. A net that
+# loses its driver with the spare flops, which sit in the chains, is tied low.
 proc write_logic_netlist {file} {
     global tap_cell tie_low filler_cells
     set block [ord::get_db_block]
+    set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} {
             $inst setDoNotTouch 0
@@ -276,29 +280,25 @@ proc write_logic_netlist {file} {
             odb::dbBTerm_destroy $port
         }
     }
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] scan_input_tie]
-    set zero [odb::dbNet_create $block scan_input_zero]
-    [$tie findITerm [lindex $tie_low 1]] connect $zero
-    foreach inst [$block getInsts] {
-        set scan_input [$inst findITerm SI]
-        if {$scan_input eq "NULL"} continue
-        set net [$scan_input getNet]
+    set ties 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+        set loads 0
         set driven 0
-        if {$net ne "NULL"} {
-            set driven [llength [$net getBTerms]]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driven 1
-                }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driven 1
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
             }
         }
-        if {!$driven} {
-            if {$net ne "NULL"} {
-                $scan_input disconnect
-            }
-            $scan_input connect $zero
+        if {$loads && !$driven} {
+            set tie [odb::dbInst_create $block $tie_master logic_tie_$ties]
+            [$tie findITerm [lindex $tie_low 1]] connect $net
+            incr ties
         }
     }
+    puts "flow: $ties nets left without a driver by the spares are tied low"
     write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $file
 }
 
