@@ -18,7 +18,7 @@ targets-bad:
 	    log=$(TARGETS_OUT)/$$(basename $$case .def).log; \
 	    level=$$(sed -n 's/^DESIGN \(.*\) ;$$/\1/p' $$case); \
 	    echo "targets-bad: $$case as $$level"; \
-	    if python3 scripts/check_targets.py --level $$level --def $$case \
+	    if python3 scripts/check_targets.py --level $$level --def $$case --pending /dev/null \
 	        --lane-lef tests/cases/targets_bad_lane.lef > $$log 2>&1; then \
 	        echo "targets-bad: $$case passed every check"; status=1; \
 	    fi; \

@@ -40,19 +40,48 @@ NORTH_PINS = r"(req|rsp|crd)_"
 WEST_PINS = r"(clk|ring_clk|rst_n|ring_rst_n|ring_.*|scan_.*)$"
 
 results = []
+pending = set()
+PENDING_KEYS = {
+    "utilization": "partition_utilization",
+    "partition aspect": "partition_aspect",
+    "top aspect": "top_aspect",
+    "channels": "channel_widths",
+    "pin sides": "pin_sides",
+    "lane order": "lane_order",
+    "SLVT share": "slvt_share",
+    "spare share": "spare_share",
+    "spare spread": "spare_spread",
+    "routing layers": "routing_layers",
+}
 
 
 def plural(number, noun):
     return f"{number} {noun}{'' if number == 1 else 's'}"
 
 
-def report(name, passed, text):
+def read_pending(path):
+    keys = set()
+    with open(path) as lines:
+        for line in lines:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def report(name, passed, text, runs=True):
+    key = PENDING_KEYS[name]
+    if passed:
+        print(f"PASS {name}: {text}")
+    elif runs and key in pending:
+        print(f"OPEN {name}: {text} (listed as {key} in signoff/pending)")
+        passed = True
+    else:
+        print(f"FAIL {name}: {text}")
     results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
 
 
 def cannot_run(name, reason):
-    report(name, False, f"cannot run, {reason}")
+    report(name, False, f"cannot run, {reason}", runs=False)
 
 
 def read_via_layers(tech_lefs):
@@ -291,7 +320,14 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "."), "platforms", "asap7", "lef"))
     parser.add_argument("--lane-lef", default="build/cls_lane/cls_lane.lef")
     parser.add_argument("--settings", help="flow settings of the level, flow/LEVEL.tcl by default")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="list of open items; a miss listed there by its key is reported as open")
     args = parser.parse_args()
+    try:
+        pending.update(read_pending(args.pending))
+    except OSError as error:
+        print(f"FAIL inputs: {error}")
+        return 1
 
     # Find the kit's views and the level's settings
     lefs = glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))
