@@ -3,3 +3,8 @@
 # Sign-off times by the libraries' tables on extracted wires, without
 # crosstalk, so the steps aim at that and buffer no net for coupling alone
 set_signoff_aim -plain
+
+# Leave out the cures and terms for switching neighbours, which sign-off does
+# not time either. Without this, repair after global routing at the top
+# buffered 29,217 nets into or over the lanes.
+set_signoff_parts -noise_cures 0 -crosstalk_terms 0
