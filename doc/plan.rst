@@ -254,7 +254,7 @@ utilization, the core needs 34,500 um2, so the lane is 200.016 x 174.15 um
 (aspect 1.15) and places at 62.9%.
 
 The top is 856.008 x 298.08 um (aspect 2.87). The lanes stand at
-x = 10.368 + 212.112 L and y = 8.1 um, which leaves 12 um channels between
+x = 10.368 + 211.68 L and y = 8.1 um, which leaves 11.7 um channels between
 them and 8.1 um of rows in the south margin. The band above them holds the
 eight column groups, each about 107 um wide. Each group stacks its two
 counter memories between its cross-product memories, since side by side

@@ -3,7 +3,7 @@
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set block_views {cls_lane}
 
-# Four lanes in a row with 12 um channels and 8 um of rows below them, the
+# Four lanes in a row with 11.7 um channels and 8 um of rows below them, the
 # bank band above a 12 um channel. Lane origins are multiples of 0.432 um, so
 # that both the site grid and the M5 tracks line up with the lane's own.
 # The blocks take 173,000 um2 and the top's own cells about 19,000 once placed,
@@ -12,7 +12,7 @@ set die_area {0 0 856.008 298.08}
 set core_area {1.08 1.08 854.928 297.0}
 set lane_x0 10.368
 set lane_y0 8.1
-set lane_pitch 212.112
+set lane_pitch 211.68
 set target_utilization 76
 
 # Routing layers
