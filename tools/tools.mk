@@ -11,6 +11,9 @@ TOOLS_FLOW := flow/common.tcl tools/hooks/constraints.tcl
 TOOLS_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOOLS_RUN := set -o pipefail;
 
+# Keep every stage's database, since a stage restarts from the one before
+.SECONDARY:
+
 # Run one layout stage of a level
 define tools_stage
 	$(TOOLS_RUN) DESIGN_NAME=$(2) NUM_CORES=$(TOOLS_PNR_THREADS) laypnr -exit flow/$(1).tcl 2>&1 | tee build/$(2)/$(1).log
@@ -71,6 +74,7 @@ route-cls_lane: build/cls_lane/11_final.odb
 route-cls_top: build/cls_top/11_final.odb
 
 build/cls_top/1_floorplan.odb: build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib
+build/cls_top/7_cts.odb: build/cls_lane/cls_lane_fast.lib build/cls_lane/cls_lane_typical.lib
 
 place-cls_lane: build/cls_lane/6_placed.odb
 place-cls_top: build/cls_top/6_placed.odb

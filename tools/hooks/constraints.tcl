@@ -8,3 +8,8 @@ set_signoff_aim -plain
 # not time either. Without this, repair after global routing at the top
 # buffered 29,217 nets into or over the lanes.
 set_signoff_parts -noise_cures 0 -crosstalk_terms 0
+
+# Keep a buffer on every port, which sign-off requires and the aim would
+# otherwise leave out on ports whose outside the constraints give
+set_signoff_parts -bare_ports 0
+set_opt_config -keep_port_buffers 1
