@@ -157,3 +157,42 @@ tested at the top level.
      - Minor
      - The documents were corrected.
      - Bench runs ``burst`` and ``counters``
+
+Findings on the interface and the resets
+----------------------------------------
+
+A later review of the plan worked three cases through the resets and the
+port timing. Each case was run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A ring reset alone resets the transaction tag, so that the reply to a
+       read still in the configuration chain answers the next read.
+     - Serious
+     - No change to the design. The tag counter is in the core domain and
+       only a core reset clears it, and the core side of the bridge drops a
+       reply while it has no request outstanding. The test passes with the
+       reset at every ring cycle of the first read.
+     - Bench run ``ring_reset``, and a patched bridge that must fail it
+   * - Port budgets name no clock edge, so that the block and its neighbours
+       can each meet timing and fail together.
+     - Serious
+     - The interface specification states that budgets count from the mean
+       clock arrival at the block's registers and gives the insertion delay
+       from the clock pins. The constraints time every link port against
+       that mean.
+     - Sign-off's port skew check, and the interface specification, Port
+       timing
+   * - A ring request that the bridge holds gets no reply when only the core
+       is reset.
+     - Serious
+     - No change to the design. The stop keeps the request in the ring
+       domain, sees the core reset through the bridge's synchronized reset
+       flag and answers once with NOT_READY.
+     - Bench run ``core_reset``, and a patched stop that must fail it

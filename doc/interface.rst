@@ -384,10 +384,16 @@ Key valid in both candidates      Both hit, the result carries candidate 0's
                                   count enable is set.
 Ring request while the core is in Reply with NOT_READY, no effect.
 reset or initializing
-Core reset during a ring          The stop replies NOT_READY to the request in
-transfer                          progress. Whether the request took effect is
-                                  unknown, but every effect is cleared by the
-                                  reset and the initialization pass.
+Core reset during a ring          The stop answers the request in progress
+transfer                          exactly once. The core reset reaches the ring
+                                  side within 5 rising edges of ``clk`` and 7
+                                  of ``ring_clk`` after ``rst_n`` falls. A
+                                  request whose reply has not reached the ring
+                                  side by then gets NOT_READY, and whether it
+                                  took effect is unknown, but every effect is
+                                  cleared by the reset and the initialization
+                                  pass. One whose reply came back before gets
+                                  that reply.
 Ring reset during a ring          The stop drops the request and sends no
 transfer                          reply. A request that reached the core
                                   before the reset completes there, once, and
