@@ -8,25 +8,47 @@ include tools/tools.mk
 include targets.mk
 -include model/model.mk
 
-.PHONY: all ci check-function check-layout place early equivalence check-floorplan
+.PHONY: all ci check-function check-layout place route early equivalence check-floorplan check-route check-targets check-scan signoff
 .PHONY: cases test-model clean picture check-route-bad
 
 all: place
 
-# Functional checks of each level: lock, design description, bench and mutants
+# Functional checks of each level: lock, design description, bench,
+# coverage and mutants
 FUNCTION_CORES_cls_lane := 4
 FUNCTION_CORES_cls_top := 6
 check-function: $(LEVELS:%=function-%)
 
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(FUNCTION_CORES_$*) --out $(SIGNOFF_OUT)/function-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_$*) --out $(SIGNOFF_OUT)/function-$*
 
-# Layout of both levels to placement, with the checks that hold it
+# Layout of both levels to GDS, with the checks that hold it
 place: $(LEVELS:%=place-%)
+route: $(LEVELS:%=route-%)
 early: $(LEVELS:%=early-%)
 equivalence: $(LEVELS:%=eqcheck-%)
 check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-bad
-check-layout: place early equivalence check-floorplan
+check-route: $(LEVELS:%=check-route-%) check-route-bad
+check-targets: $(LEVELS:%=targets-%) targets-bad
+check-scan: scan
+check-layout: route early equivalence check-floorplan check-route check-targets check-scan
+
+# Whole sign-off of every level from a clean checkout, then the project's own
+# checks across the levels
+# checks across the levels. Every step runs, and the target fails if any did.
+signoff: route
+	@status=0; \
+	signoff run signoff/cls_lane.toml -j 4 --out $(SIGNOFF_OUT)/cls_lane || status=1; \
+	signoff run signoff/cls_top.toml -j 2 --out $(SIGNOFF_OUT)/cls_top || status=1; \
+	$(MAKE) -k check-route check-targets check-scan flat xprop-cls_top || status=1; \
+	exit $$status
+
+# The scan flush and the layout targets read the final layouts
+scan-cls_lane: build/cls_lane/11_final.odb
+scan-cls_top: build/cls_top/11_final.odb build/cls_lane/11_final.odb
+scan-bad: build/cls_lane/11_final.odb
+targets-cls_lane: build/cls_lane/11_final.odb
+targets-cls_top: build/cls_top/11_final.odb
 
 # Routed layout against the router's counts and the slack that pending lists
 check-route-%: build/%/11_final.odb
@@ -40,7 +62,7 @@ check-route-bad:
 	    cat build/check_route_bad.log; echo "check-route-bad: the bad case passed"; exit 1; \
 	fi
 	@cat build/check_route_bad.log
-	@grep -q "^FAIL unrouted: 3" build/check_route_bad.log
+	@grep -q "^FAIL unrouted: 3," build/check_route_bad.log
 	@grep -q "^FAIL setup: worst slack -12.00 ps" build/check_route_bad.log
 	@echo "check-route-bad: the unrouted net and the unlisted miss fail, as they should"
 
@@ -55,7 +77,7 @@ test-model:
 # Test command of continuous integration
 ci:
 	$(MAKE) test-model
-	$(MAKE) -j 3 function-cls_lane function-cls_top check-layout
+	$(MAKE) -j 4 function-cls_lane function-cls_top check-layout xprop-cls_top xprop-bad flat-bad
 
 clean:
 	rm -rf build/cls_lane build/cls_top $(SIGNOFF_OUT)

@@ -44,10 +44,16 @@ def main():
         print(f"FAIL inputs: {error}")
         return 1
 
+    # Violations and unrouted nets pass only while signoff/pending lists them
     for name, count in counts.items():
-        verdict = "PASS" if count == 0 else "FAIL"
-        failures += verdict == "FAIL"
-        print(f"{verdict} {name}: {int(count)}")
+        key = f"routed_{name}_{arguments.level}"
+        if count == 0:
+            print(f"PASS {name}: 0")
+        elif key in pending:
+            print(f"PASS {name}: {int(count)}, listed as {key} in {arguments.pending}")
+        else:
+            print(f"FAIL {name}: {int(count)}, and {key} is not in {arguments.pending}")
+            failures += 1
 
     # A negative slack passes only while signoff/pending lists it
     for check, name in (("setup", "max"), ("hold", "min")):
