@@ -156,3 +156,4 @@ congestion-cls_top: build/cls_top/6_placed.odb flow/congestion.tcl
 include tools/flat.mk
 include tools/xprop.mk
 include tools/scan.mk
+include tools/respin.mk
