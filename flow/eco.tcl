@@ -8,13 +8,22 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Repair on extracted wires with scan_en free for the shift paths, then
-# reroute the touched nets
-unset_case_analysis [get_ports scan_en]
-run_hook eco
-set_case_analysis 0 [get_ports scan_en]
+# reroute the touched nets. Extraction refuses shorts, so a layout that the
+# router left with violations keeps its routes and is timed on estimates.
+set violations 0
+regexp -line {^violations ([0-9]+)$} [read [set channel [open $results/route_check.txt]]] -> violations
+close $channel
+if {$violations} {
+    puts "eco: $violations router violations left, so the layout is not repaired and is timed on global routing estimates"
+    estimate_parasitics -global_routing
+} else {
+    unset_case_analysis [get_ports scan_en]
+    run_hook eco
+    set_case_analysis 0 [get_ports scan_en]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 
-# Report on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Report
 report_clock_skew > $results/eco_skew.txt
 report_tns > $results/eco_tns.txt
 report_wns > $results/eco_wns.txt

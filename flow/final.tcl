@@ -16,8 +16,12 @@ check_supplies
 # Write the layout, the netlist and the parasitics
 save_stage 11_final
 write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $results/11_final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/11_final.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "final: no parasitics written, since extraction failed: $message"
+    file delete $results/11_final.spef
+} else {
+    write_spef $results/11_final.spef
+}
 write_sdc $results/11_final.sdc
 
 # Stream out
