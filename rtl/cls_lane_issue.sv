@@ -225,16 +225,20 @@ module cls_lane_issue (
   end
 
 `ifndef SYNTHESIS
-  // Check only after a reset, since the registers power up unknown
+  // Check only once the reset has been held for 15 cycles, since the
+  // registers power up unknown and the reset pipelines start with noise
+  logic [3:0] reset_cycles;
   logic reset_seen;
 
-  initial reset_seen = 1'b0;
+  initial reset_cycles = '0;
 
   always @(posedge clk) begin
-    if (reset) begin
-      reset_seen <= 1'b1;
+    if (reset_cycles != 4'd15) begin
+      reset_cycles <= reset ? reset_cycles + 4'd1 : 4'd0;
     end
   end
+
+  assign reset_seen = reset_cycles == 4'd15;
 
   // Invariants
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) count <= COUNT_W'(DEPTH));

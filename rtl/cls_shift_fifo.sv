@@ -59,16 +59,20 @@ module cls_shift_fifo #(
   assign head = entry[0];
 
 `ifndef SYNTHESIS
-  // Check only after a reset, since the registers power up unknown
+  // Check only once the reset has been held for 15 cycles, since the
+  // registers power up unknown and the reset pipelines start with noise
+  logic [3:0] reset_cycles;
   logic reset_seen;
 
-  initial reset_seen = 1'b0;
+  initial reset_cycles = '0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (reset_cycles != 4'd15) begin
+      reset_cycles <= !rst_n ? reset_cycles + 4'd1 : 4'd0;
     end
   end
+
+  assign reset_seen = reset_cycles == 4'd15;
 
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && count == '0));
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && !pop && count == COUNT_W'(DEPTH)));
