@@ -161,8 +161,9 @@ proc check_constraints {} {
     puts "flow: constraints complete, $open_inputs scan inputs wait for stitching"
 }
 
-# Follow a clock pin back through clock gates and buffers to its port
-proc clock_port {iterm} {
+# Follow a clock pin back through clock gates and buffers to its port, or
+# through buffers alone
+proc clock_port {iterm {through_gates 1}} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
@@ -182,7 +183,9 @@ proc clock_port {iterm} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
+        if {[string match ICG* $master] && !$through_gates} {
+            return ""
+        } elseif {[string match ICG* $master]} {
             set net [[$inst findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set net [[$inst findITerm A] getNet]

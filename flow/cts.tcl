@@ -33,7 +33,8 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_slew $cts_max_slew
 
-# Find each clock's leaf nets, those that reach register clock pins
+# Find each clock's leaf nets, those that reach register clock pins through
+# no clock gate
 set leaves [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -47,7 +48,8 @@ foreach inst [$block getInsts] {
         }
     }
     if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} continue
-    set clock [clock_port $pin]
+    set clock [clock_port $pin 0]
+    if {$clock eq ""} continue
     if {![dict exists $leaves $clock $net]} {
         lassign [$driver getLocation] x y
         dict set leaves $clock $net [list $x $y]
