@@ -33,6 +33,14 @@ sdc = ["constraints/cls_top.sdc"]
 name = "shift"
 sdc = ["constraints/cls_top.sdc"]
 
+# Scan ports in functional mode take the header link's budget on the clock
+# of their chain
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
 # Scan chains are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
