@@ -117,7 +117,7 @@ eqcheck-%: build/%/11_final.odb tools/eqcheck/%.yaml
 
 # Constraints and taps of a placed level before routing
 early-%: build/%/6_placed.odb
-	signoff run signoff/$*.toml --early build/$*/6_placed.def
+	signoff run signoff/$*.toml --early build/$*/6_placed.def --out build/signoff/early-$*
 
 # The top's early check times the lane at every corner
 early-cls_top: build/cls_lane/cls_lane_typical.lib build/cls_lane/cls_lane_fast.lib
