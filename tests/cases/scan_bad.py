@@ -44,7 +44,7 @@ def trace(text, chain):
         for _ in range(8):
             following = []
             for current in ahead:
-                if outputs.get(current) == f"scan_out[{chain}]":
+                if current == f"scan_out[{chain}]" or outputs.get(current) == f"scan_out[{chain}]":
                     return flops
                 for index, pin in loads.get(current, []):
                     kind, name, pins = blocks[index]
