@@ -122,6 +122,9 @@ proc stitch_chain {index clock head_net port_name ordered} {
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
+        if {[$old getName] eq $port_name} {
+            $old rename scan_chain_${index}_head
+        }
         remove_idle_net $old
     }
     $port connect $previous
