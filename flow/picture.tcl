@@ -1,6 +1,6 @@
 # Layout picture
 
-# Read the views and the placed level
+# Read the views and the level
 set design $::env(DESIGN_NAME)
 set stage $::env(STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7

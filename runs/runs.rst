@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow. Slack is setup slack at the slow corner,
-with 5% derates and 20 ps of uncertainty; hold, overflow and DRC are not
-measured before routing. Area is the placed cell area without macros and
+with 5% derates and 20 ps of uncertainty, after the last stage reached (for
+a routed level, after the routed repair on extracted wires unless the row
+says otherwise); hold, overflow and DRC are not measured before routing. Area is the placed cell area without macros and
 taps. The record of each run that decided something is named in the last
 column.
 
@@ -90,3 +91,23 @@ column.
      - not run
      - 131,373
      - top_band
+   * - cls_lane
+     - 059468a
+     - GDS
+     - -22.1
+     - -172
+     - +10.8
+     - none over capacity
+     - 0
+     - 49,055
+     - routing_first
+   * - cls_top
+     - ebfe579
+     - GDS
+     - -383 (global routing)
+     - not read
+     - -19.4
+     - about 12,000 gcells
+     - 10,941
+     - 130,066
+     - routing_first
