@@ -66,7 +66,9 @@ proc slurp {file} {
 }
 
 # Check that every input is there
-set spefs [dict create cls_lane $lane_dir/parasitics/$corner.spef cls_top $top_dir/parasitics/$corner.spef]
+# Sign-off names its parasitics by the kit's corner
+set spef_name [dict get {slow SS fast FF typical TT} $corner]
+set spefs [dict create cls_lane $lane_dir/parasitics/$spef_name.spef cls_top $top_dir/parasitics/$spef_name.spef]
 set placements [dict create cls_lane $lane_dir/layout/final.def cls_top $top_dir/layout/final.def]
 set inputs [list $lane_dir/layout/final.v $top_dir/layout/final.v $sdc_file $pending_file]
 set missing_spef {}
