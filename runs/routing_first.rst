@@ -107,3 +107,33 @@ and between the top's mean arrival and a lane's registers the 5% clock
 derates take about 60 ps that the lanes' own port budgets do not allow for.
 After the clock tree the links missed by up to 87 ps (``res<L>_ready``) and
 63 ps (header inputs).
+
+The first whole sign-off run of the top read the layout at commit 6c3768c
+with its 10,004 router violations. Its results are in the table below, once
+the run had ended.
+
+Flat timing
+-----------
+
+``make flat`` linked the top's and the four lanes' final netlists from the
+sign-off runs (302,000 cells), read each lane's SPEF on its instance, and
+timed each mode at the slow and fast corners in a session of its own
+(74 s in all)::
+
+    mode   corner      setup       hold   top regs  lane pins  lane regs
+    func   fast         17.6      -12.0      412.2      279.7      422.5
+    func   slow       -147.5      -10.6      629.0      404.6      636.4
+    shift  fast        570.1      -12.0      412.2      279.7      422.5
+    shift  slow        407.8      -10.6      629.0      404.6      636.4
+
+The last three columns are mean clock arrivals in ps. The lanes' registers
+are clocked within 8 ps of the top's on average, so the tree did allow for
+the lanes' insertion delay, but at 630 ps behind the pin. The worst setup
+path runs from ``res1_ready`` into lane 1's result logic (-147.5 ps), and the
+worst hold path between two entry registers of bank 9, which the top's
+layout leaves unrepaired after routing. The check failed for these and for
+eight of lane 3's scan output nets, which the top's SPEF did not annotate:
+the stitching left a net named after the port ``scan_out[k]`` beside the
+port's own, which the sign-off structure check also reported as fighting
+drivers. Stitching now renames that net; the top has not been rebuilt with
+it yet.
