@@ -102,6 +102,42 @@ res<L>_class   64    out  The lookup key: class ID of field f in bits 8f+7:8f
 res<L>_flags   8     out  The header's parser flags
 ============== ===== ==== ====================================================
 
+Port timing
+-----------
+
+Every link port is timed against its clock's edge at the block's own
+registers, not against the clock pin. The reference edge of a port on
+``clk`` is the mean arrival of ``clk`` at the block's registers, and that of
+a port on ``ring_clk`` the mean arrival of ``ring_clk`` at the registers of
+the ring stop. An input may change from the reference edge on and must be
+valid by its input budget after it. An output holds its value until the
+reference edge and is valid by its output budget before the next one.
+
+========================================== ============ ============ =============
+Ports                                      Clock        Input budget Output budget
+========================================== ============ ============ =============
+``hdr<L>_*`` inputs, ``hdr<L>_ready``      ``clk``      320 ps       320 ps
+``res<L>_ready``, ``res<L>_*`` outputs     ``clk``      460 ps       460 ps
+``ring_in_*``, ``ring_out_ready``,         ``ring_clk`` 1.6 ns       1.6 ns
+``ring_in_ready``, ``ring_out_*``
+``scan_in``, ``scan_out`` while shifting   either       3 ns         3 ns
+========================================== ============ ============ =============
+
+The clock trees delay the reference edges behind the clock pins by the
+insertion delays below, measured on the routed top at commit 6c3768c with
+the sign-off run's parasitics, as the midpoint of the early and late
+arrivals with 5% derates.
+Clock the registers that face these links with the same insertion delay, to
+within your own skew budget, or shift the budgets by the difference. The
+resets are asynchronous and need no timing against either clock.
+
+============ ================ ================ ================
+Clock        Slow corner      Typical corner   Fast corner
+============ ================ ================ ================
+``clk``      595 ps           465 ps           391 ps
+``ring_clk`` 121 ps           90 ps            73 ps
+============ ================ ================ ================
+
 Latency and rate
 ----------------
 
