@@ -109,8 +109,27 @@ After the clock tree the links missed by up to 87 ps (``res<L>_ready``) and
 63 ps (header inputs).
 
 The first whole sign-off run of the top read the layout at commit 6c3768c
-with its 10,004 router violations. Its results are in the table below, once
-the run had ended.
+with its 10,004 router violations, on two jobs. After 70 minutes it had
+reported these checks; DRC, the drop, power, the clock checks, mutants and
+gate-level simulation were still running when the record was written::
+
+    PASS  lock, design, size, equiv, crossings, placement, rtl, grid,
+          coverage (7 of 7), bench (15 of 15), corners, macros (15 of 15)
+    FAIL  structure    fail drivers: 8 nets with drivers that can fight:
+                       scan_out[0] ... scan_out[7]
+    FAIL  lvs          fail shorts: 341 shorts; fail opens: 1 of 132137 nets
+    FAIL  electrical   fail slew/func/SS: 229 pins over; worst 0.5039 ns
+                       (at most 0.32)
+    FAIL  parasitics   1 of 131952 loaded nets have no or partial
+                       parasitics: _013427_
+    FAIL  slack        fail setup/func/SS: -0.1476 ns, res1_ready to
+                       u_lane1/res_ready; 1073 of 65863 endpoints miss
+                       fail hold/func/SS: -0.010532 ns, g_bank[9] entry to
+                       entry (scan input)
+                       fail min_period/func/SS: -0.012795 ns, u_lane0/clk
+
+Equivalence of the top's final netlist with the RTL passed in the run and in
+the project's own check, as did the crossings with their entries.
 
 Flat timing
 -----------
