@@ -18,6 +18,35 @@ if {[file exists $results/$abstract_source.spef]} {
 # One timing view a session, so that each corner keeps its own delays
 write_timing_model -cell_name $design -library_name ${design}_$corner $results/${design}_$corner.lib
 
+# Clip each blockage rectangle to the outline. The abstract bloats a layer
+# over every shape on it, a pin that juts past the edge too, and a blockage
+# past the edge shorts each wire that the level above brings to the pins there.
+proc clip_blockages {lines} {
+    set width ""
+    set clipped {}
+    set in_blockage 0
+    foreach line $lines {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+        } elseif {[regexp {^\s*OBS\s*$} $line]} {
+            set in_blockage 1
+        } elseif {$in_blockage && [regexp {^\s*END\s*$} $line]} {
+            set in_blockage 0
+        } elseif {$in_blockage && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            if {$width eq ""} {
+                error "abstract: a blockage before the outline"
+            }
+            set x0 [expr {max($x0, 0)}]
+            set y0 [expr {max($y0, 0)}]
+            set x1 [expr {min($x1, $width)}]
+            set y1 [expr {min($y1, $height)}]
+            if {$x0 >= $x1 || $y0 >= $y1} continue
+            set line "${indent}RECT  $x0 $y0 $x1 $y1 ;"
+        }
+        lappend clipped $line
+    }
+    return $clipped
+}
+
 # The layout view, once. A layer that the level shares with the level above
 # is blocked only where the level routes on it.
 if {$corner eq "slow"} {
@@ -47,6 +76,7 @@ if {$corner eq "slow"} {
             lappend kept $line
         }
     }
+    set kept [clip_blockages $kept]
     set channel [open $results/$design.lef w]
     puts -nonewline $channel [join $kept \n]
     close $channel

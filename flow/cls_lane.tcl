@@ -85,12 +85,13 @@ proc place_level_macros {} {
     }
 }
 
-# Constrain the pins to their edges, with the clock in the middle of the north edge
+# Constrain the pins to their edges, with the clock in the middle of the north
+# edge. The clock pin stands wholly inside the outline, as the others do.
 proc place_level_pins {} {
     global die_area south_pins north_pins clock_pin pin_layer_vertical pin_layer_horizontal
     lassign $die_area die_x0 die_y0 die_x1 die_y1
     set middle [expr {round(($die_x0 + $die_x1) / 2 / 0.048) * 0.048 + 0.012}]
-    place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list $middle $die_y1] -pin_size {0.024 0.4}
+    place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list $middle [expr {$die_y1 - 0.2}]] -pin_size {0.024 0.4}
     set south [get_ports $south_pins]
     set north [get_ports $north_pins]
     set_io_pin_constraint -pin_names $south -region bottom:*
