@@ -168,6 +168,29 @@ proc build_level_grid {} {
 
     define_pdn_grid -name lanes -voltage_domains CORE -macro -cells cls_lane
     add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+    # The lanes' own M6 straps carry the supply under the M7 straps. The top's
+    # M6 straps stop at the lanes, which leave M6 open north of their memories,
+    # so that no strap lies over a lane's strap with vias of both grids on it.
+    global lane_grid_blockages
+    set lane_grid_blockages {}
+    set block [ord::get_db_block]
+    set m6 [[ord::get_db_tech] findLayer M6]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "cls_lane"} continue
+        set box [$inst getBBox]
+        lappend lane_grid_blockages [odb::dbObstruction_create $block $m6 \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Free M6 over the lanes again for the top's signal wires once the grid stands
+proc after_level_grid {} {
+    global lane_grid_blockages
+    foreach blockage $lane_grid_blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    puts "pdn: [llength $lane_grid_blockages] lane blockages on M6 removed after the grid"
 }
 
 # Give each group the combinational cells whose every load it already holds,
@@ -363,6 +386,11 @@ proc place_level_regions {} {
         make_region merge$lane [expr {$x - 10}] $merge_y0 [expr {$x + 10}] $stage_y0 $cells(merge$lane)
     }
 }
+
+# The top's area grew by about a quarter after the spares in the first routed
+# pass (repair, hold buffers and the clock tree), so its spares are sized for
+# 2.6% of the area at this stage
+set level_spare_sizing 0.026
 
 # Reserve spare clusters in the south margin for the double-miss status bit:
 # one beside each lane's result pins for the first register stage, one in

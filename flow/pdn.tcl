@@ -15,9 +15,12 @@ build_level_grid
 pdngen
 
 # Keep the level's own signal wires off what it leaves to the level above,
-# once the straps stand
+# once the straps stand, and undo what the level set up for the grid alone
 if {[llength [info procs block_level_layers]]} {
     block_level_layers
+}
+if {[llength [info procs after_level_grid]]} {
+    after_level_grid
 }
 
 # Check every supply
