@@ -28,8 +28,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 # Size the spares for 2% of the final cell area. Repair, the clock tree and
-# the spares themselves add about a tenth to the area after this stage.
-set clusters [expr {int(ceil(0.023 * $cell_area / $cluster_area))}]
+# the spares themselves add about a tenth to the area of a lane after this
+# stage; a level may set its own share for a larger growth.
+set spare_sizing 0.023
+if {[info exists level_spare_sizing]} {
+    set spare_sizing $level_spare_sizing
+}
+set clusters [expr {int(ceil($spare_sizing * $cell_area / $cluster_area))}]
 puts "spares: $clusters clusters of [format %.2f $cluster_area] um2 for [format %.0f $cell_area] um2 of cells"
 
 # Find the free spots of an even grid over the core, outside the macros and their halos
@@ -44,14 +49,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# List the spots of a fine grid, about forty for each cluster, where a
-# cluster stays clear of the macros and their halos
+# List the spots of a fine grid, about forty rows and columns for each
+# cluster, where a cluster stays clear of the macros and their halos. Columns
+# stand at most 1.08 um apart, so that the narrow channels beside blocks get
+# spots too.
 set cluster_width [expr {round(5.4 * $dbu)}]
 set cluster_height [expr {round(0.54 * $dbu)}]
 set pitch [expr {round(sqrt(double([$core dx]) * [$core dy] / ($clusters * 40)))}]
+set column_pitch [expr {min($pitch, round(1.08 * $dbu))}]
 set candidates {}
 for {set y [$core yMin]} {$y + $cluster_height <= [$core yMax]} {incr y $pitch} {
-    for {set x [$core xMin]} {$x + $cluster_width <= [$core xMax]} {incr x $pitch} {
+    for {set x [$core xMin]} {$x + $cluster_width <= [$core xMax]} {incr x $column_pitch} {
         set clear 1
         foreach box $macros {
             lassign $box x0 y0 x1 y1
