@@ -13,3 +13,8 @@ set_signoff_parts -noise_cures 0 -crosstalk_terms 0
 # otherwise leave out on ports whose outside the constraints give
 set_signoff_parts -bare_ports 0
 set_opt_config -keep_port_buffers 1
+
+# Optimization effort, where the level sets one
+if {[info exists ::optimization_effort]} {
+    set_effort $::optimization_effort
+}
