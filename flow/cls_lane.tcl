@@ -121,6 +121,10 @@ proc build_level_grid {} {
 set place_density 0.62
 set setup_margin 0
 
+# Let placement and repair rebuild cones of logic. On the lane this took the
+# routed repair's worst setup slack from -28 to -10 ps, for about a minute.
+set optimization_effort high
+
 # Clock tree on LVT buffers, with clusters small enough for the 60 ps slew
 # that sign-off allows at clock pins
 set cts_root_buffer BUFx24_ASAP7_75t_L
