@@ -52,6 +52,12 @@ set m7_strap_pitch 10.8
 # would charge them about 1.6 times their delay.
 set signal_rc_layer M5
 set place_density 0.45
+
+# A second, incremental pass of global placement. The first left bank 0's
+# region as it was first spread, with 1,438 nets spanning its channel against
+# 16 in bank 2, and global routing overflowed there; the second pass brought
+# them to 96 and the wire length down by 6.5%.
+set place_passes 2
 set setup_margin 0
 
 # Placement regions. The strip between the lanes and the band holds the
