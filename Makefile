@@ -9,7 +9,7 @@ include targets.mk
 -include model/model.mk
 
 .PHONY: all ci check-function check-layout place route early equivalence check-floorplan check-route check-targets check-scan signoff
-.PHONY: cases test-model clean picture check-route-bad figures
+.PHONY: cases test-model clean picture check-route-bad
 
 all: place
 
@@ -34,18 +34,14 @@ check-scan: scan
 check-layout: route early equivalence check-floorplan check-route check-targets check-scan
 
 # Whole sign-off of every level from a clean checkout, then the project's own
+# checks across the levels
 # checks across the levels. Every step runs, and the target fails if any did.
 signoff: route
 	@status=0; \
 	signoff run signoff/cls_lane.toml -j 4 --out $(SIGNOFF_OUT)/cls_lane || status=1; \
 	signoff run signoff/cls_top.toml -j 2 --out $(SIGNOFF_OUT)/cls_top || status=1; \
 	$(MAKE) -k check-route check-targets check-scan flat xprop-cls_top || status=1; \
-	$(MAKE) figures || status=1; \
 	exit $$status
-
-# The table of sign-off figures in runs/, from the last whole runs
-figures:
-	python3 scripts/signoff_figures.py --out runs/signoff.csv $(LEVELS:%=$(SIGNOFF_OUT)/%/report.json)
 
 # The scan flush and the layout targets read the final layouts
 scan-cls_lane: build/cls_lane/11_final.odb
