@@ -33,13 +33,13 @@ check-targets: $(LEVELS:%=targets-%) targets-bad
 check-scan: scan
 check-layout: route early equivalence check-floorplan check-route check-targets check-scan
 
-# Whole sign-off of every level from a clean checkout, then the project's own
-# checks across the levels
-# checks across the levels. Every step runs, and the target fails if any did.
+# Whole sign-off of every level from a clean checkout, recording its figures
+# in runs/, then the project's own checks across the levels. Every step runs,
+# and the target fails if any did.
 signoff: route
 	@status=0; \
-	signoff run signoff/cls_lane.toml -j 4 --out $(SIGNOFF_OUT)/cls_lane || status=1; \
-	signoff run signoff/cls_top.toml -j 2 --out $(SIGNOFF_OUT)/cls_top || status=1; \
+	signoff run signoff/cls_lane.toml -j 4 --record --out $(SIGNOFF_OUT)/cls_lane || status=1; \
+	signoff run signoff/cls_top.toml -j 2 --record --out $(SIGNOFF_OUT)/cls_top || status=1; \
 	$(MAKE) -k check-route check-targets check-scan flat xprop-cls_top || status=1; \
 	exit $$status
 

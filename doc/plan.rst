@@ -290,3 +290,31 @@ M5 straps that also join the memories' M4 supply stripes, and M6 straps that
 are its supply pins. The top adds M7 straps over the whole die, which are the
 block's supply pins and meet the lanes' M6 straps. The static drop limit is 1%
 in a lane and 2% at the top, so that their sum stays within the specified 3%.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen as it stands at commit 3e0b44b, its last change. From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message.
+
+The outlines below come from the routed layouts at that commit. A lane's
+final cell area is 9,493 um2, scan flops, repair, the clock tree and spares
+included, and its eight node memories take 12,449 um2. At the specified 63%
+that needs a core of about 34,830 um2, which at the lane's aspect is about
+200 x 174 um of core and 202.3 x 176.3 um of die. The built lane, 200.016 x
+174.15 um with a core of 34,029 um2, holds the same cells at 64.9%, within the
+three points that the layout target check allows, so it stands.
+
+The top holds the four lanes (139,331 um2), 32 bank memories (33,708 um2) and
+21,132 um2 of its own cells. Its width is set by the four lanes, their 11.7 um
+channels and the margins, and its height by the lanes, the strip that carries
+the bank buses and the band, so it stays at 856.008 x 298.08 um and places at 77% of its core, blocks
+included.
+
+============ ======================== ============ ================
+Level        Die (um)                 Utilization  Aspect
+============ ======================== ============ ================
+``cls_lane`` 200.016 x 174.15         64.9%        1.15
+``cls_top``  856.008 x 298.08         77%          2.87
+============ ======================== ============ ================

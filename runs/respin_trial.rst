@@ -10,6 +10,32 @@ incrementally and time the changed paths at the slow corner on extracted
 wires. Each writes ``report.txt`` and ``12_respin.odb`` under
 ``build/respin-trial/LEVEL/``. The base databases are only read.
 
+Second trial, on the routed base of commit 96229da
+--------------------------------------------------
+
+Both scripts ran again, unchanged, on the routed lane and, for the first
+time, on a routed top (``build/respin-trial/LEVEL/report.txt``):
+
+========================================== ========== ===========
+Worst setup slack                          Base (ps)  Trial (ps)
+========================================== ========== ===========
+Lane, paths that the fragment change uses  190.8      116.9
+Top, lane result pins to tap flops         new        15.5
+Top, tap flops to the sticky flop          new        264.9
+Top, any path into the sticky flop         new        96.3
+Top, sticky flop to status read data       new        279.8
+Top, result valid and hit ports            -121.7     -124.7
+========================================== ========== ===========
+
+The lane keeps its 150 ps reserve with 64 spares. At the top all new paths
+meet with 44 spares, the clear path included. Neither trial left a router
+violation or an unrouted net. The trial's own timing of the result ports
+(-121.7 ps on the base) differs from sign-off's (-3.8 ps on ``res1_valid``)
+and was not traced. The tap's load takes 3 ps there.
+
+The sections below record the first trial, on the lane of commit 059468a
+and a stand-in for the top.
+
 Fragment change in the lane
 ---------------------------
 

@@ -111,3 +111,23 @@ column.
      - 10,941
      - 130,066
      - routing_first
+   * - cls_lane
+     - e0f7dfb
+     - GDS, whole sign-off
+     - -10.0 (sign-off -8.3)
+     - -451
+     - +9.8
+     - none over capacity
+     - 0
+     - 48,899
+     - routing_second
+   * - cls_top
+     - 96229da
+     - GDS, whole sign-off
+     - -174.4 (sign-off -176.8)
+     - -26,000
+     - +1.8
+     - none past its tracks
+     - 0
+     - 135,695
+     - routing_second
