@@ -35,13 +35,14 @@ def trace(text, chain):
                 loads.setdefault(net, []).append((len(blocks) - 1, pin))
     outputs = {net.strip(): port for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*([^;]+);", text, re.M)}
 
-    # Follow each QN through buffers and inverters to the next SI
+    # Follow each QN through buffers and inverters to the next SI. Repair can
+    # leave a scan link at the end of a deep buffer tree (13 levels seen).
     flops = []
     net = f"scan_in[{chain}]"
     while True:
         ahead = [net]
         found = []
-        for _ in range(8):
+        for _ in range(32):
             following = []
             for current in ahead:
                 if current == f"scan_out[{chain}]" or outputs.get(current) == f"scan_out[{chain}]":
