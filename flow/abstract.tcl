@@ -10,9 +10,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 if {[file exists $results/$abstract_source.spef]} {
-    read_spef $results/$abstract_source.spef
+    time_on_wires $results/$abstract_source.spef
 } else {
-    estimate_parasitics -placement
+    time_on_wires placement
 }
 
 # One timing view a session, so that each corner keeps its own delays

@@ -101,6 +101,26 @@ proc read_constraints {} {
     set_dont_use $dont_use
 }
 
+# Time on the given parasitics: "placement", "global_routing" or a SPEF.
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick when they are read, so they are read again once the
+# wires are annotated. Read before the wires, the pick fell on registers up
+# to 30 ps from the mean at the slow corner (the top of dc2f15d), and the
+# flow then timed the ports against another reference than sign-off's.
+proc time_on_wires {parasitics} {
+    foreach pass {wires constraints} {
+        if {$parasitics in {placement global_routing}} {
+            estimate_parasitics -$parasitics
+        } else {
+            read_spef $parasitics
+        }
+        if {$pass eq "wires"} {
+            read_constraints
+            set_propagated_clock [all_clocks]
+        }
+    }
+}
+
 # Load the database of an earlier stage
 proc load_stage {name} {
     global results
@@ -259,12 +279,13 @@ proc check_macros {} {
 # Extract the routed wires and time on them. Timing goes on with the
 # parasitics that it had until a SPEF is read (a routed lane read -29.1 ps
 # on placement estimates right after extraction, and -15.2 ps once the
-# extraction was read back), so the extraction is written and read again.
+# extraction was read back), so the extraction is written and read again,
+# and the port budgets are read again on it.
 proc extract_routed_wires {file} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $file
-    read_spef $file
+    time_on_wires $file
 }
 
 # Write the stage's database, and a DEF for checks and pictures

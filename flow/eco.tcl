@@ -15,8 +15,9 @@ regexp -line {^violations ([0-9]+)$} [read [set channel [open $results/route_che
 close $channel
 if {$violations} {
     puts "eco: $violations router violations left, so the layout is not repaired and is timed on global routing estimates"
-    estimate_parasitics -global_routing
+    time_on_wires global_routing
 } else {
+    extract_routed_wires $results/10_eco_base.spef
     unset_case_analysis [get_ports scan_en]
     run_hook eco
     set_case_analysis 0 [get_ports scan_en]

@@ -20,7 +20,7 @@ if {[info exists grt_critical_nets]} {
 global_route {*}$route_args
 
 # Repair slew, setup and hold on the routed estimates, with scan_en free for the shift paths
-estimate_parasitics -global_routing
+time_on_wires global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
@@ -33,7 +33,7 @@ check_placement
 global_route {*}$route_args
 
 # Report
-estimate_parasitics -global_routing
+time_on_wires global_routing
 report_clock_skew > $results/grt_skew.txt
 report_tns > $results/grt_tns.txt
 report_wns > $results/grt_wns.txt

@@ -6,7 +6,7 @@ load_stage 10_eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $results/11_final.spef
+time_on_wires $results/11_final.spef
 
 # Write the worst path to each of the worst endpoints of the core clock
 set count 20
