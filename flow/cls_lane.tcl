@@ -117,6 +117,11 @@ proc build_level_grid {} {
     add_pdn_connect -grid memories -layers {M4 M5}
 }
 
+# Clock buffers stay within 1.35 um of a lone feed of the rails, half the
+# strap pitch, which matches the worst point between two straps, fed from
+# both sides
+set clock_feed_reach 1.35
+
 # Placement
 set place_density 0.62
 set setup_margin 0

@@ -1,7 +1,20 @@
 # Clock tree and repair
 
 source flow/common.tcl
+source flow/clock_feed.tcl
 puts "cts: $design"
+
+# Legalize, with the clock buffers on fed rail stretches where the level
+# asks for it
+proc place_clock_buffers {} {
+    global clock_feed_reach strap_pitch
+    set moved {}
+    if {[info exists clock_feed_reach]} {
+        set moved [feed_clock_buffers $clock_feed_reach $strap_pitch 10.0]
+    }
+    detailed_placement
+    release_clock_buffers $moved
+}
 load_stage_corners 6_placed
 
 set block [ord::get_db_block]
@@ -113,22 +126,20 @@ foreach entry $macro_clocks {
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] beside [$leaf getName]"
     incr count
 }
-detailed_placement
+place_clock_buffers
 
 # Time ports against the tree, with scan_en free so that the shift paths
 # get hold repair too
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+time_on_wires placement
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 report_clock_skew > $results/cts_skew.txt
 run_hook cts_skew
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+place_clock_buffers
 check_placement
 check_macros
 set_case_analysis 0 [get_ports scan_en]
