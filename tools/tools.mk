@@ -55,7 +55,7 @@ build/%/5_stitch.odb: build/%/5_spares.odb flow/scan_stitch.tcl
 build/%/6_placed.odb: build/%/5_stitch.odb flow/repair.tcl
 	$(call tools_stage,repair,$*)
 
-build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl tools/hooks/cts_skew.tcl
+build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl flow/clock_feed.tcl tools/hooks/cts_skew.tcl
 	$(call tools_stage,cts,$*)
 
 build/%/8_grt.odb: build/%/7_cts.odb flow/global_route.tcl
