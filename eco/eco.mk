@@ -9,7 +9,7 @@ ifeq ($(strip $(RESPIN_OUT)),)
 $(error RESPIN_OUT is empty)
 endif
 
-.PHONY: respin-rtl respin-lint
+.PHONY: respin-rtl respin-lint respin-design
 
 # Copy the base RTL twice and patch one copy. A hunk that does not apply
 # exactly fails the target, and no reject file is left behind.
@@ -39,3 +39,17 @@ respin-lint: respin-rtl
 	@echo "respin-lint: $$(wc -l < $(RESPIN_OUT)/base/lint.warnings) warnings in the base, $$(wc -l < $(RESPIN_OUT)/lint.new) added by the patches"
 	@if [ -s $(RESPIN_OUT)/lint.new ]; then cat $(RESPIN_OUT)/lint.new; exit 1; fi
 	@echo "respin-lint: the patched top and lanes compile with no new warning"
+
+# Design descriptions of revision 1, made from the base's so that the two
+# cannot drift apart. Sign-off reads them with the patched RTL beside them.
+RESPIN_DESIGNS := $(RESPIN_OUT)/design.json $(RESPIN_OUT)/cls_lane.json
+
+$(RESPIN_OUT)/design.json: design.json scripts/respin_design.py
+	@mkdir -p $(@D)
+	python3 scripts/respin_design.py --base $< --rtl $(RESPIN_OUT)/rtl --out $@
+
+$(RESPIN_OUT)/cls_lane.json: designs/cls_lane.json scripts/respin_design.py
+	@mkdir -p $(@D)
+	python3 scripts/respin_design.py --base $< --rtl $(RESPIN_OUT)/rtl --out $@
+
+respin-design: respin-rtl $(RESPIN_DESIGNS)

@@ -1,6 +1,8 @@
 include = ["signoff/cls_lane.limits.toml", "signoff/cls_lane.crossings.toml", "signoff/cls_lane.coverage.toml"]
 name = "cls_lane-respin"
-design = "designs/cls_lane.json"
+# Made from the base's description by make respin-design, with the patched
+# RTL and every bench run at revision 1
+design = "build/respin/cls_lane.json"
 
 [files]
 synth = "build/respin/cls_lane/synth.v"

@@ -1,6 +1,8 @@
 include = ["signoff/cls_top.limits.toml", "signoff/cls_top.crossings.toml", "signoff/cls_top.coverage.toml"]
 name = "cls_top-respin"
-design = "design.json"
+# Made from the base's description by make respin-design, with the patched
+# RTL and every bench run at revision 1
+design = "build/respin/design.json"
 patience = 3
 
 [files]
@@ -49,14 +51,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains by location after global placement"
 
-# Project faults: each must turn its bench run from pass to fail
+# Project faults: each must turn its bench run from pass to fail. A patch
+# lands in the base RTL, so the patched copy is made again after it.
 [[fault]]
 patch = "tests/cases/bridge_stale_reply.patch"
-fails = "bench:run/test=ring_reset"
+build = "make respin-rtl"
+fails = "bench:run/test=ring_reset,revision=1"
 
 [[fault]]
 patch = "tests/cases/stop_ok_on_core_reset.patch"
-fails = "bench:run/test=core_reset"
+build = "make respin-rtl"
+fails = "bench:run/test=core_reset,revision=1"
 
 # Revision 1 is a metal-only change of the routed base. The netlist and
 # its logic are left out, because the change rewires spare cells and moves
