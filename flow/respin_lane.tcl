@@ -70,6 +70,13 @@ foreach group $groups {
 }
 puts "respin: base timed"
 
+# Place the hash gates first, the tightest on the base first, since the
+# hash copies keep 49 to 140 ps on the base and the key copies 240 or more
+set registers [lsort -real -index 4 [lmap register $registers {
+    linsert $register end [lindex [worst_slack -from [pin_of [lindex $register 3] CLK]] 0]
+}]]
+set registers [concat [lsearch -all -inline -index 0 $registers hash_id] [lsearch -all -inline -index 0 $registers class_id]]
+
 # Group the free spares by cluster
 set clusters [dict create]
 foreach spare [free_spares] {
@@ -115,9 +122,12 @@ proc nearest_spare {kind point} {
 # holds high, else a NOR2 with an inverter, else an AO21. It goes where it
 # lengthens the way to the loads least, and near the loads rather than the
 # register, since the spares drive long wires more weakly than the registers.
+# A hash gate goes only to a cluster whose spare flop is free or already
+# copies the flag for one hash gate, and that flop drives its flag input.
 global_route -start_incremental
 set gates {}
 set fragment_pins {}
+set hash_copies [dict create]
 foreach register $registers {
     lassign $register copy field bit inst
     set output [$inst findITerm QN]
@@ -130,6 +140,8 @@ foreach register $registers {
     set recipe ""
     set cost ""
     dict for {candidate info} $clusters {
+        if {$copy eq "hash_id" && ([dict exists $hash_copies $candidate]
+            ? [llength [lsearch -all -index 7 $gates $candidate]] >= 2 : ![has $candidate SDFHx1])} continue
         if {[has $candidate OA21x2] && [has $candidate NAND2x1]} {
             set kind oa21
         } elseif {[has $candidate NOR2x1] && [has $candidate INVx2]} {
@@ -190,18 +202,64 @@ foreach register $registers {
             lappend fragment_pins [list $first B]
         }
     }
-    lappend gates [list $gate $copy $field $bit $recipe [llength $loads] [distance [center $gate] [center $inst]] $cluster]
+    set own_copy ""
+    if {$copy eq "hash_id"} {
+        if {![dict exists $hash_copies $cluster]} {
+            dict set hash_copies $cluster [take $cluster SDFHx1]
+        }
+        set own_copy [dict get $hash_copies $cluster]
+    }
+    lappend gates [list $gate $copy $field $bit $recipe [llength $loads] [distance [center $gate] [center $inst]] $cluster $own_copy]
     puts "respin: $copy\[$bit\] of field $field through [$gate getName] ($recipe), [llength $loads] loads moved"
 }
 
-# Register the flag again in the spare flop of each cluster that holds
-# forcing gates, because the edge 6 flag is a single-strength flop 60 to
-# 100 um away and the hash paths have little slack. Each copy takes the edge
-# 5 flag's QN, so its own QN is the edge 6 flag.
+# Register the flag again in spare flops beside the gates, because the edge
+# 6 flag is a single-strength flop 60 to 100 um away and the hash paths have
+# little slack. Each copy takes the edge 5 flag's QN, so its own QN is the
+# edge 6 flag. The one or two hash gates of a cluster take the copy of
+# their own cluster, while the key gates of a cluster share one. A copy that
+# drove three gates besides its scan link read 120 ps from clock to QN, and
+# one 12 to 17 um from its single gate still missed by 11 to 15 ps.
+proc copy_cost {flop point} {
+    set arrival [get_property [pin_of $flop CLK] arrival_max_rise]
+    set link [[[$flop findITerm QN] getNet] getWire]
+    set link_length [expr {$link eq "NULL" ? 0 : [$link getLength]}]
+    expr {$arrival + 1.5 * [microns [expr {[distance $point [center $flop]] + $link_length}]]}
+}
+
+# Take the copy flop with the earliest clock, weighed against its wires,
+# among the free ones of the eight clusters nearest a point. A spare flop's
+# QN gains about 1.5 ps for each um of wire that it drives, its scan link
+# included, while the clocks of nearby spares differ by 10 ps at most.
+proc copy_flop {point} {
+    global clusters
+    set best ""
+    foreach cluster [lrange [lmap cluster [nearest_clusters $point] { if {![has $cluster SDFHx1]} continue; set cluster }] 0 7] {
+        set flop [lindex [dict get $clusters $cluster SDFHx1] 0]
+        set cost [copy_cost $flop $point]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $cluster
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        puts "respin: no free SDFHx1 left"
+        exit 1
+    }
+    take $best SDFHx1
+}
+
+set sharing {}
+dict for {cluster flop} $hash_copies {
+    lappend sharing [lsearch -all -index 8 $gates $flop]
+}
+foreach cluster [lsort -unique [lmap gate $gates { if {[lindex $gate 1] ne "class_id"} continue; lindex $gate 7 }]] {
+    lappend sharing [lmap index [lsearch -all -index 7 $gates $cluster] { if {[lindex $gates $index 1] ne "class_id"} continue; set index }]
+}
+
 set copies {}
 set copy_inputs {}
-foreach cluster [lsort -unique [lmap gate $gates { lindex $gate 7 }]] {
-    set members [lsearch -all -index 7 $gates $cluster]
+foreach members $sharing {
     set x 0
     set y 0
     foreach index $members {
@@ -210,7 +268,10 @@ foreach cluster [lsort -unique [lmap gate $gates { lindex $gate 7 }]] {
         incr y $gate_y
     }
     set middle [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
-    set flop [nearest_spare SDFHx1 $middle]
+    set flop [lindex $gates [lindex $members 0] 8]
+    if {$flop eq ""} {
+        set flop [copy_flop $middle]
+    }
     set flag [[$flop findITerm QN] getNet]
     foreach index $members {
         lassign [lindex $fragment_pins $index] gate pin

@@ -123,16 +123,19 @@ proc gate {kind point name args} {
 }
 
 # Carry a net along a path of points, with a buffer at its start and near
-# every 100 um of the way, where a free one lies within 60 um
+# every 150 um of the way, where a free one lies within 60 um. The carried
+# nets run on M5 to M7, where a spare BUFx4 took 72 ps to drive 75 um and
+# 77 ps to drive 110 um, but 120 ps and a 143 ps slew for 170 um.
+set carry_step 150
 proc carry {net path name} {
-    global dbu
+    global dbu carry_step
     set legs {}
     set length 0
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
         lappend legs [list $length $from $to]
         incr length [distance $from $to]
     }
-    set steps [expr {int(ceil($length / (100.0 * $dbu)))}]
+    set steps [expr {int(ceil($length / double($carry_step * $dbu)))}]
     for {set step 0} {$step < $steps} {incr step} {
         set along [expr {$step * $length / double($steps)}]
         foreach leg $legs {
@@ -203,7 +206,13 @@ global_route -start_incremental
 
 # Tap each lane's result link beside its pins. A miss is a transfer without
 # a hit, so the tap flop takes valid & ready & ~hit and holds its complement
-# on QN.
+# on QN. The ready input comes from outside late in the cycle, so it passes
+# an inverter and a NOR2 only, and valid and hit are combined ahead of it.
+# The NOR2 that inverts hit keeps its B on the cluster's tie-low net, so
+# that the lane's output, which misses on the base, gains one pin only.
+# Where a hold buffer leads to the input buffer of ready, ready is taken
+# between the two, which saves 40 ps. Straight from the port, lane 1's tap
+# missed hold by 14.5 ps at the fast corner.
 set taps {}
 foreach entry $lanes {
     lassign $entry x lane inst
@@ -215,57 +224,105 @@ foreach entry $lanes {
         lset point 0 [expr {[lindex $point 0] + [lindex [center $iterm] 0] / 3}]
         lset point 1 [expr {[lindex $point 1] + [lindex [center $iterm] 1] / 3}]
     }
-    set transfer_low [gate NAND2x1 $point respin_transfer_$lane A [dict get $nets res_valid] B [dict get $nets res_ready]]
-    set miss [gate NOR2x1 $point respin_miss_$lane A $transfer_low B [dict get $nets res_hit]]
+    set hit_low [gate NOR2x1 $point respin_hit_low_$lane A [dict get $nets res_hit]]
+    set offered_low [gate NAND2x1 $point respin_offered_low_$lane A [dict get $nets res_valid] B $hit_low]
+    set ready [dict get $nets res_ready]
+    foreach iterm [$ready getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered [[[$iterm getInst] findITerm A] getNet]
+            if {[llength [$buffered getBTerms]] == 0} {
+                set ready $buffered
+            }
+        }
+    }
+    set ready_low [gate INVx2 $point respin_ready_low_$lane A $ready]
+    set miss [gate NOR2x1 $point respin_miss_$lane A $offered_low B $ready_low]
     set tap [need SDFHx1 $point]
     lappend taps [list $lane $point $tap [use_flop $tap $miss]]
     puts "respin: lane $lane tapped by [$tap getName]"
 }
 
-# Decode a READ_CLEAR of STATUS beside the status node. The node answers
-# with status 0 only for an allowed request, and READ_CLEAR is allowed only
-# on STATUS, so the clear is a claimed READ_CLEAR whose status bit 1 is 0.
-# The claim is the reply flag's next value without the incoming reply flag.
-set reply_next [[[dict get $registers reply] findITerm D] getNet]
-set status_next [[[dict get $registers op\[1\]] findITerm D] getNet]
-set incoming_reply_low [nearest_copy [[[dict get $registers link_reply] findITerm QN] getNet] $status_point]
-set opcode_1_low [nearest_copy [[[dict get $registers link_op\[1\]] findITerm QN] getNet] $status_point]
-set opcode_0_low [nearest_copy [[[dict get $registers link_op\[0\]] findITerm QN] getNet] $status_point]
+# Decode a READ_CLEAR of STATUS beside the status node, from the node's own
+# decode of the chain register ahead of it. The next value of op[1] is an
+# OAI21 of the incoming op[1], the claim and an AO331 whose first product
+# is the address of STATUS with op[0] low, so the clear is that product
+# with the claim and op[1]. The node's next-state nets settle about 200 ps
+# later than these, which left the clear 50 to 120 ps short.
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc input_net {inst pin} {
+    [$inst findITerm $pin] getNet
+}
+
+set op_1_next [driver [[[dict get $registers op\[1\]] findITerm D] getNet]]
+set opcode_1_low [[[dict get $registers link_op\[1\]] findITerm QN] getNet]
+if {$op_1_next eq "" || ![string match OAI21* [[$op_1_next getMaster] getName]] || [input_net $op_1_next A1] ne $opcode_1_low} {
+    puts "respin: the next value of the status node's op\[1\] is not the expected OAI21"
+    exit 1
+}
+set claim [input_net $op_1_next A2]
+set allowed_or_idle [driver [input_net $op_1_next B]]
+set claim_driver [driver $claim]
+if {$allowed_or_idle eq "" || ![string match AO331* [[$allowed_or_idle getMaster] getName]] ||
+    $claim_driver eq "" || ![regexp {^(INV|CKINV)} [[$claim_driver getMaster] getName]]} {
+    puts "respin: the status node's claim and allowed decode are not the expected AO331 and inverter"
+    exit 1
+}
+set claim_low [input_net $claim_driver A]
+set status_high [input_net $allowed_or_idle A1]
+set status_middle [input_net $allowed_or_idle A3]
+set status_low [input_net $allowed_or_idle A2]
 set reset_low [nearest_copy [[[dict get $registers reset] findITerm QN] getNet] $status_point]
+puts "respin: clear decoded from [$claim getName], [$status_high getName], [$status_middle getName] and [$status_low getName]"
+
 set status_gates_before [llength $used]
-set claim_low [gate NAND2x1 $status_point respin_claim_low A $reply_next B $incoming_reply_low]
-set allowed_clear [gate NOR2x1 $status_point respin_allowed_clear A $status_next B $opcode_1_low]
-set clear_low [gate NAND2x1 $status_point respin_clear_low A $allowed_clear B $opcode_0_low]
-set clear [gate NOR2x1 $status_point respin_clear A $claim_low B $clear_low]
+set address_low [gate NAND2x1 $status_point respin_address_low A $status_high B $status_middle]
+set claimed_low [gate NAND2x1 $status_point respin_claimed_low A $status_low B $claim]
+set claimed_status [gate NOR2x1 $status_point respin_claimed_status A $address_low B $claimed_low]
+set opcode_1 [gate INVx2 $status_point respin_opcode_1 A $opcode_1_low]
 
 # Clear on the node's core reset too, from the reset register's complement
-set clear_or_reset [gate AO21x1 $status_point respin_clear_or_reset A1 $reset_low A2 $reset_low B $clear]
+set clear_or_reset [gate AO21x1 $status_point respin_clear_or_reset A1 $claimed_status A2 $opcode_1 B $reset_low]
 
 set status_gates [lrange $used $status_gates_before end]
 
-# Join the two lanes on each side at the lane nearer the middle, and carry
-# each pair's bit to the sticky flop beside the status node. The flop sits
-# there, not in the margin, because the clear is decoded from the node's
-# own logic late in the cycle, while the pairs start at the tap flops.
+# Join lanes 0 and 1 beside lane 1, and carry that pair and the taps of
+# lanes 2 and 3 on their own to the sticky flop beside the status node. The
+# node sits above lane 1, so lane 3 is about 570 um away and its tap passes
+# one gate at the end only, while the pair and lane 2 have time for more.
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [lindex $taps 0 1 1]]
 set corner [list [lindex $middle 0] [lindex $status_point 1]]
-set pairs {}
-foreach {outer inner} [list [lindex $taps 0] [lindex $taps 1] [lindex $taps 3] [lindex $taps 2]] {
-    lassign $outer outer_lane outer_point outer_tap outer_net
-    lassign $inner inner_lane inner_point inner_tap inner_net
-    set carried [carry $outer_net [list $outer_point $inner_point] respin_carry_$outer_lane]
-    set either [gate NAND2x1 $inner_point respin_pair_$inner_lane A $carried B $inner_net]
-    set way [list $inner_point [list [lindex $inner_point 0] [lindex $status_point 1]] $status_point]
-    if {abs([lindex $inner_point 0] - [lindex $status_point 0]) > abs([lindex $middle 0] - [lindex $status_point 0])} {
-        set way [list $inner_point $middle $corner $status_point]
+
+proc way_from {point} {
+    global middle corner status_point
+    if {abs([lindex $point 0] - [lindex $status_point 0]) > abs([lindex $middle 0] - [lindex $status_point 0])} {
+        return [list $point $middle $corner $status_point]
     }
-    lappend pairs [carry $either $way respin_carry_$inner_lane]
+    list $point [list [lindex $point 0] [lindex $status_point 1]] $status_point
 }
 
-# Sticky bit, set by a miss of either pair and kept until a clear
+lassign [lindex $taps 0] outer_lane outer_point outer_tap outer_net
+lassign [lindex $taps 1] inner_lane inner_point inner_tap inner_net
+set carried [carry $outer_net [list $outer_point $inner_point] respin_carry_$outer_lane]
+set either [gate NAND2x1 $inner_point respin_pair_$inner_lane A $carried B $inner_net]
+set west_miss [carry $either [way_from $inner_point] respin_carry_$inner_lane]
+lassign [lindex $taps 2] near_lane near_point near_tap near_net
+set near_miss_low [carry $near_net [way_from $near_point] respin_carry_$near_lane]
+lassign [lindex $taps 3] far_lane far_point far_tap far_net
+set far_miss_low [carry $far_net [way_from $far_point] respin_carry_$far_lane]
+
+# Sticky bit, set by any miss and kept until a clear
 set status_gates_before [llength $used]
-set neither [gate NOR2x1 $status_point respin_no_miss A [lindex $pairs 0] B [lindex $pairs 1]]
+set near_miss [gate INVx2 $status_point respin_late_miss_$near_lane A $near_miss_low]
+set quiet [gate NOR2x1 $status_point respin_quiet A $west_miss B $near_miss]
 set sticky [need SDFHx1 $status_point]
 set sticky_low [use_flop $sticky [new_net respin_sticky_next]]
 puts "respin: sticky flop [$sticky getName]"
@@ -280,11 +337,12 @@ set data_next [$data_input getNet]
 set data_new [gate AO21x1 $status_point respin_data_1 A1 $read_bit A2 $read_bit B $data_next]
 move_load $data_input $data_new
 
-# Next sticky value: no miss and (not sticky or clear or reset) gives 0
-set keep_low [gate AO21x1 $status_point respin_keep_low A1 $sticky_low A2 $sticky_low B $clear_or_reset]
+# Next sticky value: 0 when no lane missed and the bit is clear, cleared or
+# in reset. Lane 3 enters at the last NAND2.
+set keep_low [gate OA21x2 $status_point respin_keep_low A1 $sticky_low A2 $clear_or_reset B $quiet]
 set sticky_input [[$sticky findITerm D] getNet]
 set sticky_gate [need NAND2x1 $status_point]
-attach $sticky_gate A $neither
+attach $sticky_gate A $far_miss_low
 attach $sticky_gate B $keep_low
 attach $sticky_gate Y $sticky_input
 lappend new_gates $sticky_gate
