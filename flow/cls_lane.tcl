@@ -152,7 +152,11 @@ set hold_margin 8
 set grt_adjustment 0.25
 set grt_setup_margin 5
 
-
+# Sign-off reads some input paths up to 3 ps worse than the flow's own
+# extraction does (lane of d64a6d5: three ends at -1.3 ps that the flow had
+# met), so the final stage swaps cells on paths within 5 ps of missing to
+# faster flavors, as long as hold keeps its margin
+set flavor_setup_margin 5
 
 # Stage whose layout the top takes
 set abstract_source 11_final

@@ -118,6 +118,10 @@ set grt_upper_adjustment 0.10
 set grt_critical_nets 10
 set grt_setup_margin 5
 
+# Faster flavors on the paths that miss or come within 5 ps of it, as in
+# the lane, wherever hold keeps its margin
+set flavor_setup_margin 5
+
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }

@@ -15,6 +15,7 @@ regexp -line {^violations ([0-9]+)$} [read [set channel [open $results/route_che
 close $channel
 if {$violations} {
     puts "eco: $violations router violations left, so the layout is not repaired and is timed on global routing estimates"
+    file delete -force $results/10_eco.spef
     time_on_wires global_routing
 } else {
     extract_routed_wires $results/10_eco_base.spef

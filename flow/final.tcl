@@ -1,11 +1,20 @@
 # Fillers, views and stream-out
 
 source flow/common.tcl
+source flow/flavor_swap.tcl
 puts "final: $design"
-load_stage 10_eco
+load_stage_corners 10_eco
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+if {[file exists $results/10_eco.spef]} {
+    time_on_wires $results/10_eco.spef
+} else {
+    time_on_wires global_routing
+}
+
+# Swap the last near misses to faster flavors, where the level keeps a margin
+if {[info exists flavor_setup_margin]} {
+    close_by_flavor $flavor_setup_margin $hold_margin 5
+}
 
 # Fill the empty sites, decaps first
 filler_placement $filler_cells
