@@ -67,7 +67,7 @@ build/%/9_route.odb: build/%/8_grt.odb flow/detail_route.tcl
 build/%/10_eco.odb: build/%/9_route.odb flow/eco.tcl tools/hooks/eco.tcl
 	$(call tools_stage,eco,$*)
 
-build/%/11_final.odb build/%/11_final.gds &: build/%/10_eco.odb flow/final.tcl tools/hooks/final.tcl
+build/%/11_final.odb build/%/11_final.gds &: build/%/10_eco.odb flow/final.tcl flow/flavor_swap.tcl tools/hooks/final.tcl
 	$(call tools_stage,final,$*)
 
 route-cls_lane: build/cls_lane/11_final.odb

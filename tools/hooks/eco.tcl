@@ -11,9 +11,5 @@ if {[info exists ::routed_repair_effort] && $::routed_repair_effort eq "high"} {
 if {[info exists ::routed_slew_margin]} {
     lappend routed_repair_options -design_args [list -slew_margin $::routed_slew_margin]
 }
-set routed_setup_margin 0
-if {[info exists ::routed_setup_margin]} {
-    set routed_setup_margin $::routed_setup_margin
-}
-repair_routed_timing -rounds 3 -setup_margin $routed_setup_margin -hold_margin $::hold_margin \
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $::hold_margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] {*}$routed_repair_options
