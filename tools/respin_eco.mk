@@ -86,21 +86,47 @@ build/respin/cls_top/synth.v: $(RESPIN_PATCH_FILES) tools/synth.tcl constraints/
 synth-respin-cls_lane: build/respin/cls_lane/synth.v
 synth-respin-cls_top: build/respin/cls_top/synth.v
 
-# Equivalence of the respin's logic netlist with the patched RTL, as for the
-# base, guided by the patched RTL's synthesis stages
-RESPIN_EQ_HINTS = $(RESPIN_DIR)/$*/hints
+# Equivalence of the respin with the patched RTL, in two proofs. The patched
+# RTL is proved against its own synthesis, as for the base, and that synthesis
+# against the respin's logic netlist, gate to gate. The used spare flops carry
+# names of their own, so the second proof pairs them with the synthesis'
+# registers by a name map made from the respin report.
 RESPIN_EQ_BOXES_cls_top = --blackbox cls_lane --lib $(RESPIN_DIR)/cls_lane/cls_lane_slow.lib
+RESPIN_EQ = $(RESPIN_DIR)/$*/eqcheck
 
-equivalence-respin-%: build/respin/%/synth.v tools/eqcheck/respin_%.yaml
+# Drop the scan outputs from a netlist, as the reference lacks them
+define respin_no_scan_out
+	sed -e '1,/);/s/, scan_out);/);/' -e 's/^\( *\)output \(.*\)scan_out;/\1wire \2scan_out;/' $(1) > $(2)
+endef
+
+# Turn the name map into pairings of the netlist's flops (B) with the
+# synthesis' registers (A), inverted where a flop holds the complement
+define respin_pairs
+	awk -F '\t' '{ print "word c" NR " = B:@q:" $$1; print "word r" NR " = A:@q:" $$2; \
+	    print "map c" NR " = " ($$3 == "inverted" ? "~" : "") "r" NR }' $(1) > $(2)
+endef
+
+equivalence-respin-%: build/respin/%/synth.v tools/eqcheck/respin_%.yaml tools/eqcheck/respin_net_%.yaml scripts/respin_names.py
 	$(respin_need_rtl)
 	@test -f $(RESPIN_DIR)/$*/12_respin_logic.v || { echo "respin: $(RESPIN_DIR)/$*/12_respin_logic.v is missing, make respin-$* first"; exit 1; }
-	rm -rf $(RESPIN_DIR)/$*/eqcheck
-	mkdir -p $(RESPIN_DIR)/$*/eqcheck/in
+	rm -rf $(RESPIN_EQ)
+	mkdir -p $(RESPIN_EQ)/rtl/in $(RESPIN_EQ)/net/in
+
+# Prove the synthesis against the patched RTL
 	$(TOOLS_RUN) gatesyn ref --top $* $(foreach lib,$(TOOLS_EQ_LIBS) $(TOOLS_EQ_MACROS_$*),--lib $(lib)) $(RESPIN_EQ_BOXES_$*) \
-	    --remove-port scan_out -o $(RESPIN_DIR)/$*/eqcheck/in/ref.v --findings $(RESPIN_DIR)/$*/eqcheck/in/ref.findings \
-	    $(RESPIN_DIR)/rtl/cls_pkg.sv $(RESPIN_DIR)/rtl/$*.sv -y $(RESPIN_DIR)/rtl 2>&1 | tee $(RESPIN_DIR)/$*/eqcheck/ref.log
-	cp $(RESPIN_DIR)/$*/12_respin_logic.v $(RESPIN_DIR)/$*/eqcheck/in/net.v
-	cp -r $(RESPIN_EQ_HINTS) $(RESPIN_DIR)/$*/eqcheck/in/hints
-	$(if $(TOOLS_EQ_VIEWS_$*),cp $(RESPIN_DIR)/cls_lane/cls_lane_slow.lib $(RESPIN_DIR)/$*/eqcheck/in/)
-	sed -e "s|@LIBRARIES@|$(TOOLS_EQ_LIST)|" -e "s|@THREADS@|$(TOOLS_EQ_THREADS)|" tools/eqcheck/respin_$*.yaml > $(RESPIN_DIR)/$*/eqcheck/job.yaml
-	cd $$(realpath $(RESPIN_DIR)/$*/eqcheck) && $(TOOLS_RUN) eqcheck --config job.yaml 2>&1 | tee run.log
+	    --remove-port scan_out -o $(RESPIN_EQ)/rtl/in/ref.v --findings $(RESPIN_EQ)/rtl/in/ref.findings \
+	    $(RESPIN_DIR)/rtl/cls_pkg.sv $(RESPIN_DIR)/rtl/$*.sv -y $(RESPIN_DIR)/rtl 2>&1 | tee $(RESPIN_EQ)/rtl/ref.log
+	$(call respin_no_scan_out,$(RESPIN_DIR)/$*/synth.v,$(RESPIN_EQ)/rtl/in/net.v)
+	cp -r $(RESPIN_DIR)/$*/hints $(RESPIN_EQ)/rtl/in/hints
+	$(if $(TOOLS_EQ_VIEWS_$*),cp $(RESPIN_DIR)/cls_lane/cls_lane_slow.lib $(RESPIN_EQ)/rtl/in/)
+	sed -e "s|@LIBRARIES@|$(TOOLS_EQ_LIST)|" -e "s|@THREADS@|$(TOOLS_EQ_THREADS)|" tools/eqcheck/respin_$*.yaml > $(RESPIN_EQ)/rtl/job.yaml
+	cd $$(realpath $(RESPIN_EQ)/rtl) && $(TOOLS_RUN) eqcheck --config job.yaml 2>&1 | tee run.log
+
+# Prove the respin's logic netlist against the synthesis
+	python3 scripts/respin_names.py $(RESPIN_DIR)/$*/12_respin_report.txt $(RESPIN_DIR)/$*/12_respin_logic.v $(RESPIN_EQ)/net/names.tsv
+	$(call respin_pairs,$(RESPIN_EQ)/net/names.tsv,$(RESPIN_EQ)/net/in/names.lec)
+	cp $(RESPIN_EQ)/rtl/in/net.v $(RESPIN_EQ)/net/in/synth.v
+	cp $(RESPIN_DIR)/$*/12_respin_logic.v $(RESPIN_EQ)/net/in/net.v
+	$(if $(TOOLS_EQ_VIEWS_$*),cp $(RESPIN_DIR)/cls_lane/cls_lane_slow.lib $(RESPIN_EQ)/net/in/)
+	sed -e "s|@LIBRARIES@|$(TOOLS_EQ_LIST)|" -e "s|@THREADS@|$(TOOLS_EQ_THREADS)|" tools/eqcheck/respin_net_$*.yaml > $(RESPIN_EQ)/net/job.yaml
+	cd $$(realpath $(RESPIN_EQ)/net) && $(TOOLS_RUN) eqcheck --config job.yaml 2>&1 | tee run.log

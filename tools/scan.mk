@@ -12,7 +12,7 @@ SCAN_TOP_CHAINS := build/cls_top/scan_chains.txt
 SCAN_SIM := poppy sim -nospecify --timescale 1ns/1ps --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --top scan_tb -f {files}
 SCAN_RUN = python3 scripts/scan_flush.py --simulator '$(SCAN_SIM)'
 
-.PHONY: scan scan-cls_lane scan-cls_top scan-bad
+.PHONY: scan scan-cls_lane scan-cls_top scan-bad scan-respin
 
 scan: scan-cls_lane scan-cls_top scan-bad
 
@@ -23,6 +23,11 @@ scan-cls_lane:
 scan-cls_top:
 	$(SCAN_RUN) --level cls_top --netlist $(SCAN_TOP) --chains $(SCAN_TOP_CHAINS) \
 	    --lane-netlist $(SCAN_LANE) --lane-chains $(SCAN_LANE_CHAINS) --out $(SCAN_OUT)/cls_top
+
+# Revision 1's netlists, whose spare flops keep their places in the chains
+scan-respin:
+	$(MAKE) scan-cls_lane scan-cls_top SCAN_LANE=build/respin/cls_lane/12_respin.v \
+	    SCAN_TOP=build/respin/cls_top/12_respin.v SCAN_OUT=$(SCAN_OUT)/respin
 
 # The check must pass the lane as stitched, then fail on a cut chain, an
 # inverted chain and a chain one flop shorter than its chain file says, all

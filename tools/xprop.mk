@@ -3,17 +3,22 @@
 XPROP_OUT := build/xprop
 XPROP_SEED := 1
 XPROP_THREADS := 2
-XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_DESIGN := design.json
+XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XPROP_DESIGN)"))["files"]))')
 XPROP_FILES = $(XPROP_RTL) $(wildcard rtl/macros/*.sv) tb/xprop/cls_xprop_tb.sv
 XPROP_SIM = poppy sim --timescale 1ps/100fs --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) --top cls_xprop_tb --seed $(XPROP_SEED)
 
-.PHONY: xprop-cls_top xprop-bad
+.PHONY: xprop-cls_top xprop-bad xprop-respin
 
 # Run the bench from power-up and require its closing PASS line
 xprop-cls_top:
 	@mkdir -p $(XPROP_OUT)
 	$(TOOLS_RUN) $(XPROP_SIM) $(XPROP_FILES) 2>&1 | tee $(XPROP_OUT)/cls_top.log
 	@grep -q "^xprop: PASS" $(XPROP_OUT)/cls_top.log
+
+# Revision 1, from the patched RTL that its design description names
+xprop-respin: respin-design
+	$(MAKE) xprop-cls_top XPROP_DESIGN=build/respin/design.json XPROP_OUT=build/xprop/respin
 
 # Run the bench with a reset that is too short, and pass only if it fails on an unknown output
 define xprop_bad_case
