@@ -116,6 +116,29 @@ proc nearest_spare {kind point} {
     exit 1
 }
 
+# Put each scan input below a buffer tree back on the register's net, or
+# behind a spare inverter where the tree inverts it
+proc keep_scan_inputs {net buffer inverted} {
+    foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        set name [[$pin getMTerm] getName]
+        if {$name eq "SI"} {
+            set source $net
+            if {$inverted} {
+                set inverter [nearest_spare INVx2 [center $inst]]
+                set source [new_net respin_scan_[$inverter getName]]
+                attach $inverter A $net
+                attach $inverter Y $source
+            }
+            move_load $pin $source
+            puts "respin: scan input of [$inst getName] kept on [$source getName]"
+        } elseif {$name eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+            keep_scan_inputs $net $inst [expr {$inverted ^ [string match INV* $master]}]
+        }
+    }
+}
+
 # Force both copies at each register's output. A register holds the class
 # bit and drives its complement on QN, so class 0 is forced as QN | fragment.
 # The gate of each bit is an OA21 whose B pin a NAND2 of the same cluster
@@ -172,6 +195,16 @@ foreach register $registers {
     set forced [new_net respin_${copy}_${field}_$bit]
     foreach load $loads {
         move_load $load $forced
+    }
+
+    # Keep the scan chain on the register's own value. A moved buffer that
+    # also leads to a flop's scan input would shift the forced value (the
+    # scan flush of the first respin lost chains 5 and 6 so).
+    foreach load $loads {
+        set master [[[$load getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            keep_scan_inputs $net [$load getInst] [string match INV* $master]
+        }
     }
     switch $recipe {
         oa21 {
