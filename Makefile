@@ -37,14 +37,18 @@ check-targets: $(LEVELS:%=targets-%) targets-bad
 check-scan: scan
 check-layout: route early equivalence check-floorplan check-route check-targets check-scan
 
-# Whole sign-off of every level from a clean checkout, recording its figures
-# in runs/, then the project's own checks across the levels. Every step runs,
-# and the target fails if any did.
+# Whole sign-off of both revisions at every level from a clean checkout,
+# recording their figures in runs/, then the project's own checks across the
+# levels and on the respin. Every step runs, and the target fails if any did.
 signoff: route
 	@status=0; \
 	signoff run signoff/cls_lane.toml -j 4 --record --out $(SIGNOFF_OUT)/cls_lane || status=1; \
 	signoff run signoff/cls_top.toml -j 2 --record --out $(SIGNOFF_OUT)/cls_top || status=1; \
 	$(MAKE) -k check-route check-targets check-scan flat xprop-cls_top || status=1; \
+	$(MAKE) respin-design respin-cls_lane respin-views-cls_lane respin-cls_top synth-respin-cls_lane synth-respin-cls_top || status=1; \
+	signoff run signoff/respin/cls_lane.toml -j 4 --record --out $(SIGNOFF_OUT)/cls_lane-respin || status=1; \
+	signoff run signoff/respin/cls_top.toml -j 2 --record --out $(SIGNOFF_OUT)/cls_top-respin || status=1; \
+	$(MAKE) -k xor-cls_lane xor-cls_top scan-respin xprop-respin equivalence-respin-cls_lane equivalence-respin-cls_top || status=1; \
 	exit $$status
 
 # The scan flush and the layout targets read the final layouts

@@ -347,6 +347,13 @@ are its supply pins. The top adds M7 straps over the whole die, which are the
 block's supply pins and meet the lanes' M6 straps. The static drop limit is 1%
 in a lane and 2% at the top, so that their sum stays within the specified 3%.
 
+Between the node memories a row often meets the M5 straps at one point only,
+and a clock buffer, which draws about a hundred times a register's current,
+would hang on a long stretch of thin rail there. Clock buffers are therefore
+kept within 1.35 um of such a lone feed, half the strap pitch, or between two
+feeds. That holds the lane's drop to 0.61%, against 1.45% with a BUFx16f left
+3.5 um past its feed.
+
 RTL freeze and outlines
 -----------------------
 

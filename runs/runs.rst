@@ -201,3 +201,33 @@ column.
      - 0
      - 136,194
      - band_crossbar
+   * - cls_lane
+     - d64a6d5 (lane-r13)
+     - GDS, sign-off slack, electrical and IR
+     - -15.5 (sign-off -1.3, 3 endpoints)
+     - -614 (sign-off -2.2)
+     - +10.5 (sign-off +10.2)
+     - not read
+     - 0
+     - not read
+     - port_reference
+   * - cls_lane
+     - d64a6d5 with the routed repair at high effort (lane-r14, lane-r15)
+     - GDS, sign-off slack and electrical
+     - -10.1 (sign-off -2.6, 9 endpoints)
+     - not read (sign-off -11.1)
+     - +10.6
+     - not read
+     - 0
+     - not read
+     - port_reference
+   * - cls_top
+     - d64a6d5 (top-r13)
+     - GDS, sign-off slack and electrical
+     - -87.3 (sign-off -90.4, 527 endpoints)
+     - -16,294 (sign-off -6,549)
+     - +2.4 (sign-off -3.0)
+     - not read
+     - 0
+     - not read
+     - port_reference
