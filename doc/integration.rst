@@ -180,7 +180,7 @@ explains in section Power and layers.
 ============================= ====== ============== ================================
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
-Lane, from its M6 straps      1%     0.81%          Lane's whole sign-off, e0f7dfb
+Lane, from its M6 straps      1%     0.61%          Lane's whole sign-off, ec830a0
 Top, from the M7 straps       2%     1.23% (8.6 mV) Top's whole sign-off, 96229da
 ============================= ====== ============== ================================
 
