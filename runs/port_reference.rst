@@ -130,8 +130,26 @@ tried and left off (gated branches 40 to 80 ps late), or a boundary where
 these links are registered at the top. Both remain open, listed under
 ``cls_top:slack``.
 
-Not done
---------
+The top on the signed-off lane
+------------------------------
 
-- The whole sign-off run of the top on these layouts.
-- Flat timing of these layouts.
+The top was laid out again on the lane of ec830a0, with the final stage's
+flavor swaps (50 cells swapped, 165 swaps taken back for hold), and had its
+whole sign-off run.
+
+====================================== ============ ============
+Top, sign-off                          top-r13      ec830a0
+====================================== ============ ============
+Setup, worst (``ready`` inputs)        -90.4 ps     -75.3 ps
+Setup, endpoints missing               527          240
+Setup, total                           -6.55 ns     -1.43 ns
+Output setup, worst                    not read     -13.0 ps,
+                                                    57 endpoints
+Hold, worst                            -3.0 ps      -1.9 ps
+Flat setup and hold                    not run      -85.7 ps,
+                                                    +4.4 ps
+====================================== ============ ============
+
+The band's lowest cell now stands 12.69 um from the lanes, against 12 um,
+because the first three rows of the band row hold no logic on this layout
+(listed as ``channel_widths``).

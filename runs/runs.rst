@@ -231,3 +231,23 @@ column.
      - 0
      - not read
      - port_reference
+   * - cls_lane
+     - ec830a0
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - -15.5 (sign-off +1.7)
+     - -614 (sign-off 0)
+     - +10.5 (sign-off +10.2)
+     - not read
+     - 0
+     - 50,001
+     - port_reference
+   * - cls_top
+     - ec830a0
+     - GDS, whole sign-off
+     - -80.7 (sign-off -75.3, 240 endpoints)
+     - -23,170 (sign-off -1,432)
+     - -2.6 (sign-off -1.9)
+     - not read
+     - 0
+     - not read
+     - port_reference
