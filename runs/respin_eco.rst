@@ -102,6 +102,29 @@ does not relate to the flag. Writing the copies into the patched RTL as
 registers of their own would give the reference the same structure; that
 was not done.
 
+Sign-off of revision 1
+----------------------
+
+The whole sign-off run of the lane's revision 1 (``signoff/respin/cls_lane.toml``
+at 8fa9870) ended SIGNOFF FAIL with 26 groups passed and three failed.
+
+============ ======================================================
+Group        Outcome
+============ ======================================================
+slack        PASS: setup +0.2 ps, hold +10.2 ps
+bench        PASS at revision 1: 832 M/s, 16 cycles
+frozen, lvs, PASS
+drc, ir
+electrical   FAIL: four spare buffers of the fragment trunk see up to
+             0.39 ns of input slew, against 0.32 ns
+equiv, rtl   FAIL: 348 registers' next states go through the 23 flag
+             copies, which have no partner in the patched RTL
+============ ======================================================
+
+A trunk repeated every 120 um brought the slew to 0.27 ns in a trial, but
+its reroute left the hash path at -3.6 ps, so it was not kept. The top's
+revision 1 had no sign-off run.
+
 Older base (dc2f15d)
 --------------------
 
@@ -113,5 +136,5 @@ a verdict.
 Not checked
 -----------
 
-Hold of the new paths at the fast corner, shift mode timing and the rest of
-sign-off for revision 1.
+The top's revision 1 beyond its frozen check, XOR, scan flush and
+equivalence.

@@ -13,3 +13,17 @@ cls_lane,setup_slack_ns,0.001741
 cls_lane,synth_cells,37730
 cls_lane,timed_endpoints,67784
 cls_lane,wire_length_um,604841
+cls_lane-respin,bench_lane_mlps,832
+cls_lane-respin,bench_latency_cycles,16
+cls_lane-respin,cell_area_um2,9670.24
+cls_lane-respin,core_area_um2,34029.3
+cls_lane-respin,die_area_um2,34832.8
+cls_lane-respin,excepted_endpoints,0
+cls_lane-respin,exceptions,1
+cls_lane-respin,hold_slack_ns,0.01015
+cls_lane-respin,period_ns,0.709
+cls_lane-respin,power_mw,71.3505
+cls_lane-respin,setup_slack_ns,0.000228
+cls_lane-respin,synth_cells,37653
+cls_lane-respin,timed_endpoints,67830
+cls_lane-respin,wire_length_um,606684
