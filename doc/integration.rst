@@ -181,7 +181,7 @@ explains in section Power and layers.
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
 Lane, from its M6 straps      1%     0.61%          Lane's whole sign-off, ec830a0
-Top, from the M7 straps       2%     1.23% (8.6 mV) Top's whole sign-off, 96229da
+Top, from the M7 straps       2%     1.16% (8.1 mV) Top's sign-off ir group, ec830a0
 ============================= ====== ============== ================================
 
 Pins

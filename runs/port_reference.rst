@@ -134,8 +134,11 @@ The top on the signed-off lane
 ------------------------------
 
 The top was laid out again on the lane of ec830a0, with the final stage's
-flavor swaps (50 cells swapped, 165 swaps taken back for hold), and had its
-whole sign-off run.
+flavor swaps (50 cells swapped, 165 swaps taken back for hold). Its whole
+sign-off run was stopped by the machine's memory limit during DRC, after 15
+groups had reported (lock, design, size, structure, equiv, rtl, placement,
+lvs, electrical, parasitics, slack and corners passed or were open as
+below); the remaining groups were run on their own.
 
 ====================================== ============ ============
 Top, sign-off                          top-r13      ec830a0
@@ -149,6 +152,11 @@ Hold, worst                            -3.0 ps      -1.9 ps
 Flat setup and hold                    not run      -85.7 ps,
                                                     +4.4 ps
 ====================================== ============ ============
+
+Run on their own, grid, crossings, power, macros, routing, IR (1.16% at
+545 mW), exceptions, constraints, clocks and the SDC passed. The goals group
+failed in that run only because a run of some groups measures no bench or
+area figures, and its DRC run had not finished when this was written.
 
 The band's lowest cell now stands 12.69 um from the lanes, against 12 um,
 because the first three rows of the band row hold no logic on this layout

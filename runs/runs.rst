@@ -243,7 +243,7 @@ column.
      - port_reference
    * - cls_top
      - ec830a0
-     - GDS, whole sign-off
+     - GDS, sign-off (whole run stopped after 15 groups)
      - -80.7 (sign-off -75.3, 240 endpoints)
      - -23,170 (sign-off -1,432)
      - -2.6 (sign-off -1.9)

@@ -27,3 +27,9 @@ cls_lane-respin,setup_slack_ns,0.000228
 cls_lane-respin,synth_cells,37653
 cls_lane-respin,timed_endpoints,67830
 cls_lane-respin,wire_length_um,606684
+cls_top,excepted_endpoints,628
+cls_top,exceptions,7
+cls_top,max_delays_ns,0.709
+cls_top,power_mw,544.72
+cls_top,timed_endpoints,133138
+cls_top,wire_length_um,2.47765e+06
