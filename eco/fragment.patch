@@ -3,7 +3,7 @@ in fields 2 and 3, forced on both class ID copies ahead of the hash.
 
 --- a/rtl/cls_lane.sv
 +++ b/rtl/cls_lane.sv
-@@ -264,6 +264,28 @@
+@@ -264,6 +264,36 @@
      assign key_read[field] = 32'(field_key_read);
    end
  
@@ -13,10 +13,18 @@ in fields 2 and 3, forced on both class ID copies ahead of the hash.
 +  localparam logic [CLASS_W-1:0] ANY_PORT_CLASS = '0;
 +
 +  logic fragment;
++  logic fragment_n;
 +  logic [KEY_W-1:0] issue_key;
 +  logic [KEY_W-1:0] issue_hash_key;
 +
-+  assign fragment = flags_stage[6][0];
++  // Register the flag's complement again for the forcing gates. The layout
++  // takes a copy of this register beside each group of gates, because the
++  // edge 6 flag is a single small flop far from them.
++  always_ff @(posedge clk) begin
++    fragment_n <= !flags_stage[5][0];
++  end
++
++  assign fragment = !fragment_n;
 +
 +  always_comb begin
 +    issue_key = lookup_key;
@@ -32,7 +40,7 @@ in fields 2 and 3, forced on both class ID copies ahead of the hash.
    // Hash, credits and issue, edge 7
    logic rob_free;
    logic [FLAGS_W-1:0] req_flags;
-@@ -272,8 +294,8 @@
+@@ -272,8 +302,8 @@
      .clk          (clk),
      .reset        (reset),
      .lookup_valid (valid_stage[6]),
