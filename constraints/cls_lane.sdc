@@ -49,18 +49,28 @@ set result_out [get_ports {res_valid res_hit res_ports* res_class* res_flags*}]
 set north_in [get_ports {rst_n crd_a* crd_b* rsp_a_* rsp_b_* cfg_in_* scan_in*}]
 set north_out [get_ports {req_* cfg_out_* scan_out*}]
 
-# Lane budgets from the top's links and wires. The south pins sit a port buffer
-# and about 20 um of wire inside the top's pins, about 20 ps, so the header link
-# (320 ps) becomes 340 and the result link (460 ps) becomes 480. North pins reach
+# Lane budgets from the top's links, wires and clock tree. North pins reach
 # top registers up to 350 um away. Repeated wire on the estimated layers costs
 # about 1.05 ps/um at the slow corner (370 ps), and a top register needs 30 ps
 # of setup and 20 ps for its clock skew, so outputs get 420. Inputs leave a top
 # register (60 ps), cross the same wire and the merge multiplexer (40 ps), so
-# they get 470. The tester gets 3 ns on every port while shifting.
+# they get 470.
+#
+# The south pins face the top's own ports through a port buffer and about
+# 20 um of wire. Each crossing there also carries the 5% derate on the top's
+# clock path to the lane's pin (about 285 ps at the slow corner) and on the
+# reference register's (about 520 ps), with no reconvergence credit for a
+# port. Measured on the top of ec830a0 against the lane's own slack, the top
+# took 25 to 30 ps more than the old budgets on the header inputs, 32 to 34 ps
+# on the result outputs and 47 ps on res_ready. The header inputs get 370 ps
+# and the result outputs 490, the most that the lane meets with its paths as
+# they stand. res_ready gets 480, since the ready register's input also
+# needs hold delay (below). The top's remaining share is listed as a miss.
+# The tester gets 3 ns on every port while shifting.
 if {$mode eq "shift"} {
     lassign {3000 3000 3000 3000 3000 3000} header_in_max header_out_max result_in_max result_out_max north_in_max north_out_max
 } else {
-    lassign {340 340 480 480 470 420} header_in_max header_out_max result_in_max result_out_max north_in_max north_out_max
+    lassign {370 340 480 490 470 420} header_in_max header_out_max result_in_max result_out_max north_in_max north_out_max
 }
 
 # Hold on the south inputs. The top times its ports from the mean clock
@@ -70,11 +80,12 @@ if {$mode eq "shift"} {
 # buffer and wire in the top's margin add little at the fast corner, and
 # flat timing reads hold inside a partition up to 6 ps worse than the
 # partition alone. So the header inputs must hold 15 ps after the
-# reference, and get a negative minimum delay. res_ready keeps 0, because
-# its path into the result queue has no room for hold delay in the lane
-# (setup there fell to -14.9 ps with it), so the top pads its side of that
-# port instead.
+# reference. On the top of ec830a0, res_ready missed hold by 1.9 ps with only
+# its port buffer, where the lane kept 17.9 ps at 0, so it needs about 20 ps:
+# the budget asks 10 ps and the repair's own hold margin adds the rest, on
+# the ready registers' inputs alone.
 set header_in_min [expr {$mode eq "shift" ? 0 : -15}]
+set result_in_min [expr {$mode eq "shift" ? 0 : -10}]
 
 # Header link
 set_input_delay {*}$outside -max $header_in_max $header_in
@@ -84,7 +95,7 @@ set_output_delay {*}$outside -min 0 $header_out
 
 # Result link
 set_input_delay {*}$outside -max $result_in_max $result_in
-set_input_delay {*}$outside -min 0 $result_in
+set_input_delay {*}$outside -min $result_in_min $result_in
 set_output_delay {*}$outside -max $result_out_max $result_out
 set_output_delay {*}$outside -min 0 $result_out
 

@@ -142,7 +142,8 @@ Edge  Work
       multiplexer.
 14    Reorder buffer entry written from the response registers.
 15    Retire of the oldest complete entry into the retire register.
-16    Result output register, behind a two-entry skid buffer.
+16    Result output register, behind a two-entry skid buffer that registers
+      ``res_ready`` first and selects between its two next states by it.
 ===== =========================================================================
 
 This gives 16 cycles without bank contention, the specified limit. The
@@ -301,29 +302,41 @@ about 101 um wide. Each group stacks its two counter memories between its
 cross-product memories, since side by side they do not fit the width. The
 top places at 77% of its core.
 
-The lane's port budgets come from the top's. A header input and
-``hdr_ready`` have the top's 320 ps plus about 20 ps of port buffer and
-wire in the south margin, so 340 ps. The result link has 460 ps plus 20 ps,
-so 480 ps. A north-edge output leaves the lane for a stage register up to
-about 350 um away. Buffered wire at the slow corner costs about 0.8 to
-1.05 ps/um on M4 to M6, and setup takes about 30 ps, so the top needs
-420 ps and the lane keeps 289 ps. A north-edge input comes from a stage
-register through the merge multiplexer and arrives by 470 ps.
+The lane's port budgets come from the top's. A north-edge output leaves the
+lane for a stage register up to about 350 um away. Buffered wire at the slow
+corner costs about 0.8 to 1.05 ps/um on M4 to M6, and setup takes about
+30 ps, so the top needs 420 ps and the lane keeps 289 ps. A north-edge input
+comes from a stage register through the merge multiplexer and arrives by
+470 ps. Their minimum delays are 0.
 
-Every minimum delay is 0 but that of the header inputs, which is -15 ps. A
-port of the top is timed from the mean clock arrival at the top's registers,
-and a lane register's clock also runs through the top's tree, 313 ps after
-the pin at the fast corner. The late derate of 5% on that part moves the
-lane's capture edge about 16 ps past the port's reference, the top's port
-buffer and margin wire add almost nothing at the fast corner, and flat
-timing reads hold inside a partition up to 6 ps worse than the partition
-alone. ``res_ready`` keeps 0, because its path to the result queue has no
-room for the delay (the lane's setup fell to -14.9 ps with it), so the top
-pads its side of that port. The maximum delays stay as derived above. The
-derates on the top's tree take about 35 ps from each of them at the slow
-corner as well, but the lane could not meet its own paths with budgets that
-much tighter (-84 ps in a trial), so that time has to come from the top's
-clock tree and wires.
+The south pins face the top's own ports through a port buffer and about
+20 um of wire, and each crossing there also carries the 5% derate on the
+top's clock path to the lane's pin (about 285 ps at the slow corner) and on
+the register that the top's port budget counts from (about 520 ps). A port
+gets no reconvergence credit, so this share is lost in full. Measured on the
+top of ec830a0 against the lane's own slack, the top took 25 to 30 ps more
+than the lane's earlier budgets on the header inputs, 32 to 34 ps on the
+result outputs and 47 ps on ``res_ready``. The lane now budgets 370 ps for
+the header inputs and 490 ps for the result outputs, which is what its paths
+meet, and 480 ps for ``res_ready``. The header outputs keep 340 ps.
+
+The header inputs must hold 15 ps after the reference. A lane register's
+clock also runs through the top's tree, 313 ps after the pin at the fast
+corner, and the late derate of 5% on that part moves the lane's capture
+edge about 16 ps past the port's reference, while the port buffer adds
+almost nothing at the fast corner and flat timing reads hold inside a
+partition up to 6 ps worse than the partition alone. ``res_ready`` needs
+about 20 ps, as measured on the same top, so its minimum delay is -10 ps and
+the lane's hold margin of 8 ps pads the rest. It can take that delay because
+the result stage registers ``res_ready`` before any logic (edge 16 of the
+pipeline table): the pin drives only the inputs of the ready register's copies,
+and the delay goes on those inputs alone.
+
+Even so, the result link does not close at the top. Its input and output
+share one register in the lane, the ready copy that captures ``res_ready``
+and selects the result slice, and each crossing loses about 35 ps to the
+top's derates. That time has to come from the top's clock tree, whose
+registers sit about 520 ps after the clock pin at the slow corner.
 
 Wires of the top are estimated on M5 during placement, because its nets are
 mostly long bus runs on M4 to M6. The lane keeps the platform's average.

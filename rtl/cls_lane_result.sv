@@ -1,13 +1,4 @@
 // Result output
-//
-// A two-entry queue between the retire register and the result link. The
-// link's res_ready arrives late in the cycle (the result link keeps only a
-// third of the period), so it drives only the queue's pointer and occupancy
-// flops; the result data leave from the queue's entries through a
-// multiplexer that copies of the read pointer select, each copy for a slice
-// of the result, so that no select net is long. The link's behaviour is the
-// same cycle for cycle as that of an output register with a skid register
-// behind it.
 
 module cls_lane_result (
   input  logic                             clk,
@@ -35,50 +26,68 @@ module cls_lane_result (
   localparam int COPIES = (RESULT_W + SLICE_W - 1) / SLICE_W;
 
   logic [RESULT_W-1:0] retired;
-  logic [RESULT_W-1:0] entry [2];
+  logic [RESULT_W-1:0] result;
+  logic [RESULT_W-1:0] head_kept;
+  logic [RESULT_W-1:0] head_taken;
+  logic offer_kept;
+  logic full_kept;
+  logic offer_taken;
+  logic [COPIES-1:0] taken_data;
+  logic taken_control;
   logic offer;
   logic push;
-  logic [RESULT_W-1:0] result;
-  logic [COPIES-1:0] read_pointer;
-  logic write_pointer;
 
   assign retired = {retire_hit, retire_ports, retire_key, retire_flags};
+
+  // Register the link's ready first, one copy for each result slice and one
+  // for the occupancy. It arrives late in the cycle, so the pin feeds flop
+  // inputs only. Each edge loads the buffer twice over, as it stands if the
+  // offered result is kept and as it stands if it is taken, and the
+  // registered ready then picks one. The link behaves cycle for cycle as an
+  // output register with a skid register behind it.
+  always_ff @(posedge clk) begin
+    taken_data <= {COPIES{res_ready}};
+    taken_control <= res_ready;
+  end
+
+  // Occupancy now, from the version that the last edge's ready selects.
+  // Without an offer both versions are equal, so ready alone selects.
+  assign offer = taken_control ? offer_taken : offer_kept;
+  assign skid_full = !taken_control && full_kept;
 
   // The retire register holds its result while both entries are full
   assign push = retire_valid && !skid_full;
 
-  // Occupancy: offer while one entry or more is full, skid_full while both
-  // are. res_ready reaches only these flops and the read pointer.
+  // Occupancy if the result offered now is kept or taken at this edge
   always_ff @(posedge clk) begin
     if (reset) begin
-      offer <= 1'b0;
-      skid_full <= 1'b0;
-      read_pointer <= '0;
-      write_pointer <= 1'b0;
+      offer_kept <= 1'b0;
+      full_kept <= 1'b0;
+      offer_taken <= 1'b0;
     end else begin
-      offer <= skid_full || push || (offer && !res_ready);
-      skid_full <= !res_ready && (skid_full || (offer && push));
-      read_pointer <= read_pointer ^ {COPIES{offer && res_ready}};
-      write_pointer <= write_pointer ^ push;
+      offer_kept <= offer || push;
+      full_kept <= skid_full || (offer && push);
+      offer_taken <= skid_full || push;
     end
+  end
+
+  // Head of the queue if the result offered now is kept or taken. A taken
+  // head is followed by the second entry, which only a full buffer holds
+  // and which the taken version keeps until then.
+  always_ff @(posedge clk) begin
+    head_kept <= offer ? result : retired;
+    head_taken <= skid_full ? head_taken : retired;
   end
 
   // Withdraw the result in the first cycle of a reset
-  // The register clears only at the edge that ends that cycle, so the
+  // The registers clear only at the edge that ends that cycle, so the
   // reset itself also gates the pin.
   assign res_valid = offer && !reset;
 
-  // Entries, written in turn from the retire register
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= retired;
-    end
-  end
-
-  // Select each slice by its own pointer copy
+  // Select each slice by its own ready copy
   always_comb begin
     for (int i = 0; i < RESULT_W; i++) begin
-      result[i] = entry[read_pointer[i / SLICE_W]][i];
+      result[i] = taken_data[i / SLICE_W] ? head_taken[i] : head_kept[i];
     end
   end
 

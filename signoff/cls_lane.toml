@@ -32,14 +32,14 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[timing.port]]
 name = ["hdr_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.34]
+input_ns = [-0.015, 0.37]
 output_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+input_ns = [-0.01, 0.48]
+output_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = ["rst_n", "crd_*", "rsp_*", "cfg_in_*", "scan_in*"]
