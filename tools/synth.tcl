@@ -62,8 +62,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate clocks with the single-strength gate. The lane's result registers keep
-# their multiplexers, because their enable comes from res_ready late in the
-# cycle, and a gate would need it a clock subtree earlier and with a longer setup.
+# their multiplexers, because their select comes from the registered ready
+# through the occupancy late in the cycle, and a gate would need it a clock
+# subtree earlier and with a longer setup.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -except {u_result.*}
 
 # Read the sources
