@@ -130,6 +130,16 @@ set setup_margin 0
 # routed repair's worst setup slack from -28 to -10 ps, for about a minute.
 set optimization_effort high
 
+# The fragment change of the next revision forces the L4 port class IDs
+# through spare gates far from their registers, so the paths from the flag
+# and from the class ID copies that feed the hash keep 150 ps of setup slack
+# in the base. The copies that feed the key keep more than 240 ps unaided.
+set setup_reserves {
+    {flags_stage[6][0]*} 150
+    {g_field[2].u_search.hash_id*} 150
+    {g_field[3].u_search.hash_id*} 150
+}
+
 # Clock tree on LVT buffers, with clusters small enough for the 60 ps slew
 # that sign-off allows at clock pins
 set cts_root_buffer BUFx24_ASAP7_75t_L

@@ -94,11 +94,23 @@ proc read_constraints {} {
         exit 1
     }
     run_hook constraints
+    keep_reserves
     source $platform/setRC.tcl
     if {[info exists ::signal_rc_layer]} {
         set_wire_rc -signal -layer $::signal_rc_layer
     }
     set_dont_use $dont_use
+}
+
+# Keep the setup reserves that a planned metal-only change needs on its
+# paths, by a maximum delay of the period less the reserve from each group
+# of registers. Sign-off's constraints have no such bound.
+proc keep_reserves {} {
+    if {![info exists ::setup_reserves]} return
+    set period [get_property [get_clocks $::clock_pin] period]
+    foreach {pattern reserve} $::setup_reserves {
+        set_max_delay [expr {$period - $reserve}] -from [get_cells $pattern]
+    }
 }
 
 # Time on the given parasitics: "placement", "global_routing" or a SPEF.

@@ -2,6 +2,9 @@
 
 source flow/common.tcl
 
+# The change spends the setup reserves that the base keeps for it
+unset -nocomplain setup_reserves
+
 # Read the base's routed level, and write everything under build/respin
 proc load_base {} {
     global design results
