@@ -315,6 +315,44 @@ foreach members $sharing {
     puts "respin: fragment copy [$flop getName] drives [llength $members] gates"
 }
 
+# Carry a net to its loads through spare repeaters, so that no stretch
+# is longer than reach. A single BUFx4 over the whole trunk (290 um) left
+# four branch buffers 0.39 ns of input slew, against 0.32 ns allowed.
+proc repeat_to {net driver loads reach prefix {depth 0}} {
+    set near {}
+    set far {}
+    foreach load $loads {
+        if {$depth >= 4 || [distance [center $driver] [center $load]] <= $reach} {
+            lappend near $load
+        } else {
+            lappend far $load
+        }
+    }
+    foreach load $near {
+        attach $load A $net
+    }
+    if {![llength $far]} return
+    lassign [center $driver] x0 y0
+    set x 0
+    set y 0
+    foreach load $far {
+        lassign [center $load] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    set span [distance [list $x0 $y0] [list $x $y]]
+    set step [expr {$span > $reach ? double($reach) / $span : 1.0}]
+    set point [list [expr {round($x0 + $step * ($x - $x0))}] [expr {round($y0 + $step * ($y - $y0))}]]
+    set repeater [nearest_spare BUFx4 $point]
+    set next [new_net ${prefix}_[$repeater getName]]
+    attach $repeater A $net
+    attach $repeater Y $next
+    puts "respin: [$repeater getName] repeats [$net getName] toward [llength $far] loads"
+    repeat_to $next $repeater $far $reach $prefix [expr {$depth + 1}]
+}
+
 # Drive the copies' data from the edge 5 flag through spare buffers: one
 # beside the flag, and one beside each group of up to four copies
 set source [[$flag_stage5 findITerm QN] getNet]
@@ -324,6 +362,7 @@ set trunk [new_net respin_fragment_trunk]
 attach $root Y $trunk
 set waiting $copy_inputs
 set branch 0
+set branch_buffers {}
 while {[llength $waiting]} {
     set far [lindex [lsort -integer -decreasing -index 0 [lmap flop $waiting { list [distance [center $root] [center $flop]] $flop }]] 0 1]
     set group [lrange [lmap entry [lsort -integer -index 0 [lmap flop $waiting { list [distance [center $far] [center $flop]] $flop }]] { lindex $entry 1 }] 0 3]
@@ -338,14 +377,15 @@ while {[llength $waiting]} {
     set middle [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
     set buffer [nearest_spare BUFx4 $middle]
     set leaf [new_net respin_fragment_branch_$branch]
-    attach $buffer A $trunk
     attach $buffer Y $leaf
+    lappend branch_buffers $buffer
     foreach flop $group {
         use_flop $flop $leaf
     }
     puts "respin: [$buffer getName] drives the data of [llength $group] fragment copies"
     incr branch
 }
+repeat_to $trunk $root $branch_buffers [expr {round(120 * [[ord::get_db_block] getDbUnitsPerMicron])}] respin_fragment_trunk
 protect_used
 
 # Reconnect by metal and fill
