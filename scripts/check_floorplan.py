@@ -306,7 +306,7 @@ def check_scan(design, failures):
         if not source:
             return False
         master = design["components"][source]["master"]
-        if master.startswith("INV"):
+        if master.startswith(("INV", "CKINV")):
             inverted = not inverted
         elif not master.startswith("BUF"):
             return False
