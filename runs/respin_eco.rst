@@ -1,5 +1,66 @@
-Metal-only respin on the routed base of ec830a0
-===============================================
+Metal-only respin on the routed bases
+=====================================
+
+On the base of 539f176
+----------------------
+
+The base of 539f176 has the lane whose result stage registers ``res_ready``
+first and whose flow keeps the fragment change's setup reserve (run record
+South links). ``make respin-cls_lane``, ``make respin-views-cls_lane`` and
+``make respin-cls_top`` ran on its final routed databases. The patched RTL
+now holds the register that the lane's flag copies stand for
+(``fragment_n``, the complement of the edge 5 flag), and the lane's trunk to
+the copies takes a spare repeater wherever a stretch would pass 120 um.
+
+================================ ============== ==============
+Item                             cls_lane       cls_top
+================================ ============== ==============
+Spares used                      82             44
+Touched nets, longest wire       135, 225.2 um  81, 245.3 um
+Router violations, unrouted nets 0, 0           0, 0
+Worst new path                   +52.3 ps       -116.4 ps
+Frozen check (frozen group)      PASS           not run
+Base-layer XOR                   no layer       not run
+                                 differs
+Scan flush of the respin         8 chains pass  not run
+Sign-off                         SIGNOFF PASS   not run
+                                 (29 groups)
+================================ ============== ==============
+
+On the lane, the hash copies keep 162.8 and 172.3 ps on the base and 109.5
+and 117.2 ps after the change, and the flag copies' paths 52.3 ps. Sign-off's
+equiv and rtl groups pass on this respin, since each flag copy is a clone
+of ``fragment_n``. The project's own two-step proof
+(``make equivalence-respin-cls_lane``) still ends undecided at its 600 s
+budget: its name map relates one respin register to each register of the
+patched synthesis, and 17 copies stand for one. Mapping them all to
+``fragment_n`` was tried and left 16 of them unpartnered, so it was not kept.
+
+On the top, the status node was placed at (285, 186) um, above lane 1 and
+143 um west of the middle of the south margin, where the plan puts it. The
+carry from lane 3's tap flop then runs through five spare buffers over about
+650 um and misses by 116.4 ps (lane 2: -49.6 ps), where the same path met
+with 18.7 ps on the top of ec830a0. Keeping the status node over the middle
+of the south margin in the base's placement is the open fix
+(``respin_top_paths``).
+
+The lane's revision 1 had a whole sign-off run at 68ac1b3 (``--record``)::
+
+    PASS  frozen       7 of 7 items passed    (0 changes each)
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed  (setup +0.4 ps, hold +8.2 ps)
+    PASS  rtl          7 of 7 items passed
+    SIGNOFF PASS cls_lane-respin: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+Its bench at revision 1 gives 832 M/s and 16 cycles, and its drop is 0.67%
+at 70.7 mW. The top's revision 1 had no sign-off run, and its frozen check,
+XOR and scan flush were not run on this base.
+
+On the base of ec830a0
+----------------------
+
 
 ``make respin-cls_lane``, ``make respin-views-cls_lane`` and
 ``make respin-cls_top`` made both changes of revision 1 on the final routed
@@ -24,8 +85,8 @@ Scan flush of the respin         8 chains pass  9 chains pass,
 Equivalence with the patched RTL see below      EQUIVALENT
 ================================ ============== ==============
 
-Lane
-----
+Lane, on ec830a0
+~~~~~~~~~~~~~~~~
 
 The 32 forcing gates take ``QN | fragment`` on both class ID copies of
 fields 2 and 3. They are fed by spare copies of the edge-5 flag, which equal
@@ -58,8 +119,8 @@ each such scan input back on the register's own net, through a spare
 inverter where the buffer tree inverts. Six scan inputs moved, none behind
 an inverter, and every chain passes.
 
-Top
----
+Top, on ec830a0
+~~~~~~~~~~~~~~~
 
 A spare flop beside each lane's result pins takes
 ``res_valid & res_ready & ~res_hit``. Lanes 0 and 1 join beside lane 1,
@@ -87,8 +148,8 @@ Result valid and hit ports, lane 3     -30.5      -30.8
 The result ports miss on the base already (``cls_top:slack``), and the taps
 add a little load to them.
 
-Equivalence
------------
+Equivalence, on ec830a0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make equivalence-respin-LEVEL`` proves the patched RTL against its own
 synthesis, and that synthesis against the respin's logic netlist gate to
@@ -102,8 +163,8 @@ does not relate to the flag. Writing the copies into the patched RTL as
 registers of their own would give the reference the same structure; that
 was not done.
 
-Sign-off of revision 1
-----------------------
+Sign-off of revision 1, on ec830a0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off run of the lane's revision 1 (``signoff/respin/cls_lane.toml``
 at 8fa9870) ended SIGNOFF FAIL with 26 groups passed and three failed.

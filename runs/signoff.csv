@@ -15,18 +15,18 @@ cls_lane,timed_endpoints,67786
 cls_lane,wire_length_um,569682
 cls_lane-respin,bench_lane_mlps,832
 cls_lane-respin,bench_latency_cycles,16
-cls_lane-respin,cell_area_um2,9670.24
+cls_lane-respin,cell_area_um2,9684.85
 cls_lane-respin,core_area_um2,34029.3
 cls_lane-respin,die_area_um2,34832.8
 cls_lane-respin,excepted_endpoints,0
 cls_lane-respin,exceptions,1
-cls_lane-respin,hold_slack_ns,0.01015
+cls_lane-respin,hold_slack_ns,0.00817
 cls_lane-respin,period_ns,0.709
-cls_lane-respin,power_mw,71.3505
-cls_lane-respin,setup_slack_ns,0.000228
-cls_lane-respin,synth_cells,37653
-cls_lane-respin,timed_endpoints,67830
-cls_lane-respin,wire_length_um,606684
+cls_lane-respin,power_mw,70.6902
+cls_lane-respin,setup_slack_ns,0.000446
+cls_lane-respin,synth_cells,37647
+cls_lane-respin,timed_endpoints,67820
+cls_lane-respin,wire_length_um,570776
 cls_top,excepted_endpoints,628
 cls_top,exceptions,7
 cls_top,max_delays_ns,0.709
