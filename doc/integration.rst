@@ -33,9 +33,9 @@ The clock trees clock the block's registers later than the clock pins by
 their insertion delay. The port budgets count from the mean arrival at the
 registers, so this delay is the figure that you match. The table gives the
 mean arrival at the top's own registers from flat timing of the layouts of
-commit dc2f15d (``make flat``), which reads the midpoint of the early and
+commit 539f176 (``make flat``), which reads the midpoint of the early and
 late arrivals with the 5% derates. The lanes' registers are clocked within
-11 ps of it at the slow corner and 13 ps at the fast corner. The typical
+3 ps of it at the slow corner and 6 ps at the fast corner. The typical
 corner and ``ring_clk`` were not timed on this layout, and their figures
 come from the top's whole sign-off run at commit 96229da, where ``clk`` was
 clocked from the west edge.
@@ -43,28 +43,26 @@ clocked from the west edge.
 ============ ============ ============ ============
 Clock        Slow corner  Typical      Fast corner
 ============ ============ ============ ============
-``clk``      507 ps       518 ps       329 ps
+``clk``      550 ps       518 ps       350 ps
                           (96229da)
 ``ring_clk`` 118 ps       89 ps        72 ps
              (96229da)    (96229da)    (96229da)
 ============ ============ ============ ============
 
-The arrivals spread as follows. Flat timing of the same layout reports the
-mean arrival of each group of clock pins (run record Top closure, section
-Sign-off of run C, and ``make flat`` at commit dc2f15d). The bank memories have typical views only, and
-at the slow and fast corners they are timed from those with twice the
-derate, so their figures are estimates.
+The arrivals spread as follows, from the same flat timing. The bank
+memories have typical views only, and at the slow and fast corners they are
+timed from those with twice the derate, so their figures are estimates.
 
 ======================= ==================== ====================
 Clock pins of ``clk``   Slow corner          Fast corner
 ======================= ==================== ====================
-Top registers           507.1 ps             329.4 ps
-Bank memories           522.1 ps, estimate   339.3 ps, estimate
-Lane clock pins         293.8 ps             203.5 ps
-Lane registers          517.6 ps             342.6 ps
+Top registers           550.4 ps             349.7 ps
+Bank memories           564.3 ps, estimate   359.1 ps, estimate
+Lane clock pins         286.2 ps             187.9 ps
+Lane registers          553.0 ps             355.2 ps
 ======================= ==================== ====================
 
-The lanes' clock pins are reached about 210 ps before the top's registers
+The lanes' clock pins are reached about 265 ps before the top's registers
 at the slow corner, because each lane's own tree adds that much again. The lane's timing views
 give its tree from the clock pin, here at a 40 ps transition on the pin and
 a rising edge (views of commit e0f7dfb).
@@ -77,7 +75,7 @@ Typical      154 ps           200 ps
 Fast         129 ps           165 ps
 ============ ================ ================
 
-At the slow corner the stage reports of the same build give the latest and
+At the slow corner the stage reports of the build of dc2f15d give the latest and
 the earliest sink of the pair of sinks that sets the skew
 (``build/cls_top/cts_skew.txt`` and ``eco_skew.txt``).
 

@@ -251,3 +251,43 @@ column.
      - 0
      - not read
      - port_reference
+   * - cls_lane
+     - da638f0 (budgets 505/-20 ps and 500 ps, before the commit)
+     - GDS, sign-off slack group
+     - -43.9 (sign-off -42.3 on res_ready)
+     - not read
+     - +2.4 (sign-off +8.4)
+     - not read
+     - 0
+     - not read
+     - south_links
+   * - cls_top
+     - same lane, da638f0
+     - GDS, sign-off slack group
+     - -59.7 (sign-off -59.7, 207 endpoints)
+     - not read (sign-off -1,480)
+     - +4.9 (sign-off met)
+     - not read
+     - 0
+     - not read
+     - south_links
+   * - cls_lane
+     - 539f176
+     - GDS, whole sign-off
+     - -28.7 (sign-off +0.2)
+     - -2,007
+     - +8.3 (sign-off +8.1)
+     - not read
+     - 0
+     - 50,910
+     - south_links
+   * - cls_top
+     - 539f176
+     - GDS, whole sign-off
+     - -37.2 (sign-off -29.8, 7 endpoints)
+     - -8,758 (sign-off -103)
+     - +5.1 (sign-off met)
+     - not read
+     - 0
+     - 128,410
+     - south_links
