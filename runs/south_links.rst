@@ -104,3 +104,40 @@ The lane's whole sign-off run on this commit's layout (``--record``)::
     rebuilt, levels, faults, record
 
 Setup +0.2 ps and hold +8.1 ps, 50,910 placed cells, 37,593 synthesized.
+
+The top on the lane of 539f176
+------------------------------
+
+The top was laid out again on the views of that lane. Grouped from
+sign-off's slack group on its layout::
+
+    4  -29.8 ps  u_laneN/res_ready     <- resN_ready
+    2   -1.2 ps  g_lane[*].g_parity[*].u_rsp_east.ports[*] <- g_bank[*] reply_ports
+    1   -0.6 ps  u_laneN/hdr_dst_ip[*] <- hdrN_dst_ip[*]
+    fail min_period/func/SS: -0.009967 ns, u_lane0/clk
+
+================================== ============== ==============
+Top, sign-off                      ec830a0        539f176
+================================== ============== ==============
+Setup, worst                       -75.3 ps       -29.8 ps
+Setup, endpoints missing           240            7
+Setup, total                       -1.43 ns       -0.103 ns
+Result outputs, worst              -13.0 ps       met
+Header inputs, worst               -16.8 ps       -0.6 ps
+Hold, worst                        -1.9 ps        met
+Flat setup and hold (make flat)    -85.7, +4.4 ps -50.7, +3.4 ps
+================================== ============== ==============
+
+The minimum period at the lanes' clock pins comes from the lane's timing
+views, which the flow writes from its own timing of the lane, 29 ps below
+sign-off's on the lane's memory address path (``routed_setup_cls_lane``).
+
+The top's whole sign-off run on this layout was stopped by the machine's
+memory limit (the sign-off process held 21 GB) while the lane's two whole
+runs and a layout run shared the machine. Before it stopped, its lock,
+design, size, structure, placement, crossings, RTL, bench, grid and coverage
+groups had passed. A run of the layout and timing groups without DRC then
+passed equiv, LVS, grid, power, macros, electrical, parasitics, corners,
+routing and IR, and found slack open as above; its clocks, SDC, constraint
+and exception groups had not reported when this was written. DRC of this
+top was not run.
