@@ -1,5 +1,5 @@
 South links: registered ready, budgets from the top, and the fragment reserve
-============================================================================
+=============================================================================
 
 The top of ec830a0 missed setup only on the links at the lanes' south
 edges. Grouped from sign-off's slow-corner report of that run::
