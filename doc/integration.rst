@@ -179,7 +179,7 @@ explains in section Power and layers.
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
 Lane, from its M6 straps      1%     0.68% (4.7 mV) Lane's whole sign-off, 539f176
-Top, from the M7 straps       2%     1.16% (8.1 mV) Top's sign-off ir group, ec830a0
+Top, from the M7 straps       2%     1.11% (7.8 mV) Top's sign-off ir group, 539f176
 ============================= ====== ============== ================================
 
 Pins

@@ -138,6 +138,6 @@ runs and a layout run shared the machine. Before it stopped, its lock,
 design, size, structure, placement, crossings, RTL, bench, grid and coverage
 groups had passed. A run of the layout and timing groups without DRC then
 passed equiv, LVS, grid, power, macros, electrical, parasitics, corners,
-routing and IR, and found slack open as above; its clocks, SDC, constraint
-and exception groups had not reported when this was written. DRC of this
-top was not run.
+routing, IR (1.11% at 542 mW), clocks, SDC, constraints and exceptions,
+and found slack open as above (SIGNOFF PARTIAL, 17 passed). DRC of this top
+was not run.
