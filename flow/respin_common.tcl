@@ -190,15 +190,40 @@ proc protect_used {} {
     }
 }
 
-# Reroute the touched nets and count the router's violations
+# Reroute the touched nets and count the router's violations. The router
+# also rips up neighbours, and where it leaves a violation on one of them,
+# that net's wires go too and the router runs again, up to two more rounds.
 proc reroute {} {
-    global touched results signal_layers
+    global touched
     foreach net $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
+    set violations [route_touched]
+    for {set round 1} {$violations && $round <= 2} {incr round} {
+        set block [ord::get_db_block]
+        global_route -start_incremental
+        set nets {}
+        foreach name [violation_nets] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || $net in $nets} continue
+            lappend nets $net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        puts "respin: round $round reroutes [llength $nets] nets with violations"
+        set violations [route_touched]
+    }
+    return $violations
+}
+
+# Route what lacks wires and count the router's violations
+proc route_touched {} {
+    global results signal_layers
     lassign [split $signal_layers -] bottom top
     file delete $results/route_drc.rpt
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
@@ -210,6 +235,18 @@ proc reroute {} {
     }
     puts "respin: $violations router violations after the reroute"
     return $violations
+}
+
+# Nets that the router's last report names
+proc violation_nets {} {
+    global results
+    set text [read [set channel [open $results/route_drc.rpt]]]
+    close $channel
+    set names {}
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+        lappend names $name
+    }
+    lsort -unique $names
 }
 
 # Measure the touched nets: longest wire and nets left without a wire
