@@ -218,7 +218,7 @@ writes and needs no forwarding.
 
 Configuration chain. Requests and replies travel one register a node (two in
 a lane) along a core-clock chain: the bridge, banks 0 to 15 from west to east, lane 3, lane 2,
-the status node in the middle of the band's south edge, lane 1, lane 0, and
+the status node in the middle of the south margin, lane 1, lane 0, and
 back to the bridge. A register of the top sits on each long hop between
 them (bank 15 to lane 3, between the lanes and the status node, and lane 0
 to the bridge). A node takes a request that it owns and later sends the
@@ -296,7 +296,16 @@ them and 8.1 um of rows in the south margin. The band begins 11.88 um north
 of the lanes, so the channel between them is under 12 um and holds only
 wires, repeaters and the clock tree. The band's lowest 13.5 um is a row of
 logic under the memories: the merge of each lane under its response pins,
-and above that the branch stages, placed at half density. The memories and
+held to the row's lowest 2.7 um, and above that the branch stages, placed at
+half density. The band begins on the row's lowest row, 11.88 um north of the
+lanes, and the channel is measured from the lanes to the lowest logic cell
+that the band's placement regions held, merges, branch stages and banks,
+named registers and unnamed gates alike. Buffers and inverters are counted
+as repeaters, which the channel may hold: the merges' inverters that drive
+the lanes' response pins stand beside those pins. The status node stands in the middle of
+the south margin, below the channel between lanes 1 and 2, in the rows under
+the lanes' halos, beside the spares that the double-miss bit of revision 1
+takes. The memories and
 the banks' logic fill the rest. The band holds the eight column groups, each
 about 101 um wide. Each group stacks its two counter memories between its
 cross-product memories, since side by side they do not fit the width. The
@@ -427,11 +436,13 @@ lane's result pins takes ``res_valid & res_ready & ~res_hit`` (a NAND2 and a
 NOR2) at the edge that transfers the result, edge 17 at the earliest. A NAND2
 beside lane 1 joins lanes 0 and 1, one beside lane 2 joins lanes 2 and 3, and
 buffers carry the two bits along the south margin to the sticky flop in its
-middle. The sticky flop is set at the next edge, 18 at the earliest, and a
+middle, beside the status node. The sticky flop is set at the next edge, 18 at the earliest, and a
 STATUS answer from edge 19 on returns it. The clear is decoded beside the
 status node from the request in the chain register ahead of it and the reply
 that the node is about to register. Four gates find a claimed READ_CLEAR that
-gets status OK, which only STATUS allows. A NOR2 and an AO21 there put the
+gets status OK, which only STATUS allows. The base keeps 250 ps of setup
+slack on the paths from that chain register, which the clear spends on its
+way to the sticky flop. A NOR2 and an AO21 there put the
 sticky bit into read data bit 1 of every reply that the node makes. Only
 STATUS shows it, because bit 1 of ID is already 1 (F = 7) and the ring stop
 zeroes the data of every reply with another status. One more AO21 beside the

@@ -88,6 +88,32 @@ set routed_slew_margin 10
 # memories' pins face.
 set band_channel 11.88
 set merge_height 5.4
+
+# Each merge keeps to the lowest ten rows of the merge row (36% full), so
+# that the band's logic begins on the band's first row, 11.88 um north of
+# the lanes. Spread over the whole row, its lowest cells stood up to 1.9 um
+# higher, and the channel between the lanes and the band then measured
+# 13.77 um against the 12 um limit.
+set merge_fill_height 2.7
+
+# The status node sits in the middle of the south margin, below the channel
+# between lanes 1 and 2, where the plan reserves the spares of revision 1's
+# sticky flop. The taps of the double-miss bit stand beside the lanes'
+# result pins along that margin, so the carries, the clear and the read all
+# stay in it. Left free, the placer put the node above lane 1, 143 um west
+# of the middle, and the carry from lane 3 missed by 116 ps; in a region at
+# the band's south edge the carries climbed the channel and the clear, which
+# the node decodes, came down it, and both missed by 132 ps.
+set status_width 30.0
+
+# Revision 1 decodes the clear of its sticky bit from the status node's own
+# decode of the chain register ahead of it, and adds five spare gates on the
+# way to the sticky flop, so the paths from that register keep 250 ps of
+# setup slack in the base. They kept 130 to 143 ps unaided, through
+# single-strength inverters that drove 14 to 20 fF.
+set setup_reserves {
+    {g_link[2].u_link.out_*} 250
+}
 set bank_overhang 4.32
 set stage_fraction 0.45
 set region_fill 0.5
@@ -347,6 +373,9 @@ proc make_region {name x0 y0 x1 y1 cells} {
     set area 0.0
     foreach inst $cells {
         $group addInst $inst
+        if {[info exists ::region_members]} {
+            puts $::region_members "$name [$inst getName]"
+        }
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
@@ -358,8 +387,12 @@ proc make_region {name x0 y0 x1 y1 cells} {
 # Hold each lane's branch stages and merge, and each bank's logic, in their
 # places in the band
 proc place_level_regions {} {
-    global band_channel merge_height bank_overhang stage_fraction region_fill core_area
+    global band_channel merge_height merge_fill_height status_width macro_halo bank_overhang stage_fraction region_fill core_area results
     set block [ord::get_db_block]
+
+    # List each region's cells, for the layout target checks, which count
+    # the band's logic by the regions that held it
+    set ::region_members [open $results/regions.txt w]
     lassign $core_area core_x0 core_y0 core_x1 core_y1
     set widths {key 64 len 14 tag 4 a_row 8 b_row 8}
 
@@ -384,6 +417,8 @@ proc place_level_regions {} {
             }
         } elseif {[regexp {^u_lane([0-9])$} $name -> lane]} {
             set lanes($lane) $inst
+        } elseif {[regexp {^u_status\.} $name]} {
+            set owner($inst) status
         }
     }
     claim_cones owner lane_pin_owner [lmap lane [array names lanes] { set lanes($lane) }]
@@ -447,8 +482,20 @@ proc place_level_regions {} {
             stage_region $name [expr {$request + $stage_fraction * ($end - $request)}] $stage_y0 $stage_y1 $cells($name)
         }
         set x [pin_centre $lanes($lane) rsp_*]
-        make_region merge$lane [expr {$x - 10}] $merge_y0 [expr {$x + 10}] $stage_y0 $cells(merge$lane)
+        make_region merge$lane [expr {$x - 10}] $merge_y0 [expr {$x + 10}] [expr {$merge_y0 + $merge_fill_height}] $cells(merge$lane)
     }
+
+    # The status node in the middle of the south margin, in the rows below
+    # the lanes' halos
+    set middle [expr {($core_x0 + $core_x1) / 2}]
+    set lanes_y0 $core_y1
+    foreach lane [array names lanes] {
+        set lanes_y0 [expr {min($lanes_y0, [[$lanes($lane) getBBox] yMin] / 1000.0)}]
+    }
+    set margin_y1 [expr {$core_y0 + floor(($lanes_y0 - $macro_halo - $core_y0) / $row) * $row}]
+    make_region status [expr {$middle - $status_width / 2}] $core_y0 [expr {$middle + $status_width / 2}] $margin_y1 $cells(status)
+    close $::region_members
+    unset ::region_members
 }
 
 # A stage's region, centred on x in the band's logic row and as wide as its

@@ -294,9 +294,9 @@ set clear_or_reset [gate AO21x1 $status_point respin_clear_or_reset A1 $claimed_
 set status_gates [lrange $used $status_gates_before end]
 
 # Join lanes 0 and 1 beside lane 1, and carry that pair and the taps of
-# lanes 2 and 3 on their own to the sticky flop beside the status node. The
-# node sits above lane 1, so lane 3 is about 570 um away and its tap passes
-# one gate at the end only, while the pair and lane 2 have time for more.
+# lanes 2 and 3 on their own to the sticky flop beside the status node, in
+# the middle of the south margin. Lane 3's tap passes one gate at the end
+# only, while the pair and lane 2 have time for more.
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [lindex $taps 0 1 1]]
 set corner [list [lindex $middle 0] [lindex $status_point 1]]
