@@ -39,6 +39,8 @@ BANK_MEMORIES = ("fakeram_256x128", "fakeram_256x64")
 NORTH_PINS = r"(req|rsp|crd)_"
 WEST_PINS = r"(ring_clk|rst_n|ring_rst_n|ring_.*|scan_.*)$"
 BAND_LOGIC = r"g_bank\[|g_lane\[\d\]\.(u_merge|u_req_|g_parity)"
+BAND_REGIONS = r"(merge|copy|west|east|bank)\d"
+REPEATERS = r"(BUF|INV|CKINV|HB)"
 
 results = []
 pending = set()
@@ -185,19 +187,41 @@ def check_aspect(name, target, width, height):
     report(name, round(aspect, 2) == target, f"{width:.3f} x {height:.3f} um, aspect {aspect:.3f}, plan {target:.2f}")
 
 
-def check_channels(design, macros):
+def check_channels(design, macros, regions):
+    """Widest channel between the lanes, and from the lanes to the band's lowest logic cell. The band's logic is
+    every cell whose name places it in a merge, a branch stage or a bank, and where the layout run listed its
+    placement regions, every cell that those regions held (the regions' combinational cells have no names of
+    their own). Buffers and inverters are repeaters, which the plan allows in the channel: they are counted,
+    not measured."""
     lanes = sorted(macros[name] for name, part in design["components"].items() if part["master"] == "cls_lane")
-    band = [part["y"] for name, part in design["components"].items()
-            if re.match(BAND_LOGIC, name.replace("\\", "")) and part["master"] not in BANK_MEMORIES]
-    if len(lanes) != 4 or not band:
-        cannot_run("channels", f"{len(lanes)} lanes and {len(band)} cells of the band placed")
+    held = {name for group, name in regions if re.match(BAND_REGIONS, group)}
+    band = [(part["y"], part["master"]) for name, part in design["components"].items()
+            if (re.match(BAND_LOGIC, name.replace("\\", "")) or name.replace("\\", "") in held)
+            and part["master"] not in BANK_MEMORIES]
+    logic = [y for y, master in band if not re.match(REPEATERS, master)]
+    if len(lanes) != 4 or not logic:
+        cannot_run("channels", f"{len(lanes)} lanes and {len(logic)} logic cells of the band placed")
         return
     between = [right[0] - left[2] for left, right in zip(lanes, lanes[1:])]
-    below_band = min(band) - max(box[3] for box in lanes)
+    lanes_top = max(box[3] for box in lanes)
+    below_band = min(logic) - lanes_top
+    repeaters = sum(1 for y, master in band if re.match(REPEATERS, master) and y < min(logic))
     widest = max(between + [below_band])
     report("channels", widest <= CHANNEL_LIMIT,
-           f"between lanes {', '.join(f'{gap:.3f}' for gap in between)} um, lanes to the band's lowest cell "
-           f"{below_band:.3f} um, at most {CHANNEL_LIMIT:.0f} um")
+           f"between lanes {', '.join(f'{gap:.3f}' for gap in between)} um, lanes to the band's lowest logic cell "
+           f"{below_band:.3f} um ({plural(repeaters, 'repeater')} of the band below it), at most {CHANNEL_LIMIT:.0f} um")
+
+
+def read_regions(path):
+    """Pairs of region and cell name from a layout run's list, names without escapes"""
+    pairs = []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if len(words) != 2:
+                raise ValueError(f"{path}:{number}: not a region and a cell name: {line.strip()}")
+            pairs.append((words[0], words[1].replace("\\", "")))
+    return pairs
 
 
 def check_pin_sides(level, design):
@@ -322,6 +346,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "."), "platforms", "asap7", "lef"))
     parser.add_argument("--lane-lef", default="build/cls_lane/cls_lane.lef")
     parser.add_argument("--settings", help="flow settings of the level, flow/LEVEL.tcl by default")
+    parser.add_argument("--regions", help="the layout run's list of placement regions and their cells (top)")
     parser.add_argument("--pending", default="signoff/pending",
                         help="list of open items; a miss listed there by its key is reported as open")
     args = parser.parse_args()
@@ -379,7 +404,12 @@ def main():
         check_pin_sides(args.level, design)
     else:
         check_aspect("top aspect", ASPECT_TARGET["cls_top"], die[2] - die[0], die[3] - die[1])
-        check_channels(design, macros)
+        try:
+            regions = read_regions(args.regions) if args.regions else []
+        except (OSError, ValueError) as error:
+            print(f"FAIL inputs: {error}")
+            return 1
+        check_channels(design, macros, regions)
         check_pin_sides(args.level, design)
         check_lane_order(design, lef_pins)
     check_slvt(cells)
