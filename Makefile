@@ -86,6 +86,8 @@ test-model:
 ci:
 	$(MAKE) test-model
 	$(MAKE) -j 4 function-cls_lane function-cls_top check-layout xprop-cls_top xprop-bad flat-bad
+	$(MAKE) respin-cls_lane respin-views-cls_lane respin-cls_top
+	$(MAKE) -j 3 xor-cls_lane xor-cls_top xor-bad scan-respin
 
 clean:
 	rm -rf build/cls_lane build/cls_top $(SIGNOFF_OUT)
