@@ -32,10 +32,11 @@ between them. In shift mode both pins carry the tester's shift clock and
 The clock trees clock the block's registers later than the clock pins by
 their insertion delay. The port budgets count from the mean arrival at the
 registers, so this delay is the figure that you match. The table gives the
-mean arrival at the top's own registers from flat timing of the layouts of
-commit 539f176 (``make flat``), which reads the midpoint of the early and
-late arrivals with the 5% derates. The lanes' registers are clocked within
-3 ps of it at the slow corner and 6 ps at the fast corner. The typical
+mean arrival at the top's own registers from flat timing of the top of
+commit 8303480 and the lane of 539f176 (``make flat``), which reads the
+midpoint of the early and late arrivals with the 5% derates. The lanes'
+registers are clocked 7 ps after it at the slow corner and 10 ps at the
+fast corner. The typical
 corner and ``ring_clk`` were not timed on this layout, and their figures
 come from the top's whole sign-off run at commit 96229da, where ``clk`` was
 clocked from the west edge.
@@ -43,7 +44,7 @@ clocked from the west edge.
 ============ ============ ============ ============
 Clock        Slow corner  Typical      Fast corner
 ============ ============ ============ ============
-``clk``      550 ps       518 ps       350 ps
+``clk``      585 ps       518 ps       374 ps
                           (96229da)
 ``ring_clk`` 118 ps       89 ps        72 ps
              (96229da)    (96229da)    (96229da)
@@ -56,13 +57,13 @@ timed from those with twice the derate, so their figures are estimates.
 ======================= ==================== ====================
 Clock pins of ``clk``   Slow corner          Fast corner
 ======================= ==================== ====================
-Top registers           550.4 ps             349.7 ps
-Bank memories           564.3 ps, estimate   359.1 ps, estimate
-Lane clock pins         286.2 ps             187.9 ps
-Lane registers          553.0 ps             355.2 ps
+Top registers           585.2 ps             373.5 ps
+Bank memories           598.3 ps, estimate   382.1 ps, estimate
+Lane clock pins         328.0 ps             217.5 ps
+Lane registers          592.1 ps             383.4 ps
 ======================= ==================== ====================
 
-The lanes' clock pins are reached about 265 ps before the top's registers
+The lanes' clock pins are reached about 257 ps before the top's registers
 at the slow corner, because each lane's own tree adds that much again. The lane's timing views
 give its tree from the clock pin, here at a 40 ps transition on the pin and
 a rising edge (views of commit e0f7dfb).
