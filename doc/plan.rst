@@ -22,20 +22,22 @@ Levels and sizes
 Level      Module         Instances  Own cells  Synthesized Placed   Memories
                                      (estimate) cells       cells
 ========== ============== ========== ========== =========== ======== ====================
-Lane       ``cls_lane``   4          60,000     37,738      49,545   8 x
+Lane       ``cls_lane``   4          60,000     37,601      50,918   8 x
                                                                      ``fakeram7_64x256``
-Top        ``cls_top``    1          44,000     89,421      136,194  16 x
+Top        ``cls_top``    1          44,000     89,267      124,853  16 x
                                                                      ``fakeram_256x128``,
                                                                      16 x
                                                                      ``fakeram_256x64``
 ========== ============== ========== ========== =========== ======== ====================
 
-The measured counts come from the synthesis reports and the routed layouts
-of commit dc2f15d. The lane synthesizes to 37,738 cells at fanout 7, the top
+The measured counts come from the synthesis reports of the lane of commit
+539f176 and the top of 8303480, and the placed counts from flat timing of
+their routed layouts (``make flat``), which links each instance. The lane
+synthesizes to 37,601 cells at fanout 7, the top
 of its range, so the estimate of 60,000 was not reached. The top's count
 includes its clock gates and scan swap; placement adds the clock tree, hold
 and repair buffers, port buffers and spares (run record Top closure). In all
-334,374 cells are placed, four lanes and the top, against the
+328,525 cells are placed, four lanes and the top, against the
 specification's estimate of about 275,000.
 
 The search fanout ``FANOUT`` (4 to 7) is a parameter of ``cls_lane`` whose
@@ -72,12 +74,19 @@ slow corner, and the top's tree balances the lanes' registers with its own.
 =============================== =============== ===============
 Mean clock arrival              Slow corner     Fast corner
 =============================== =============== ===============
-Top registers                   507 ps          329 ps
-Lane clock pins                 294 ps          204 ps
-Lane registers                  518 ps          343 ps
+Top registers                   585 ps          374 ps
+Lane clock pins                 328 ps          218 ps
+Lane registers                  592 ps          383 ps
 =============================== =============== ===============
 
-The figures come from flat timing of the routed layouts of commit dc2f15d.
+The figures come from flat timing (``make flat``) of the routed top of
+commit 8303480 and the lane of 539f176 (507, 294 and 518 ps at the slow
+corner on dc2f15d). The lanes' registers set this depth: the tree builder
+reaches the lanes' clock pins through 8 levels of buffers, at about 300 ps
+in its own estimate, and then balances the top's registers, through up to 17
+levels, with the lanes' registers behind their own tree of about 264 ps. A
+shallower top therefore needs both a faster route to the lanes' pins and a
+shallower tree inside the lane.
 With ``clk`` on the west edge (commit 96229da) the top's registers were
 clocked 705 ps after the pin at the slow corner. A trunk of placed buffers
 from the pin to a tap above each lane, with the tree builder working below
@@ -320,8 +329,8 @@ comes from a stage register through the merge multiplexer and arrives by
 
 The south pins face the top's own ports through a port buffer and about
 20 um of wire, and each crossing there also carries the 5% derate on the
-top's clock path to the lane's pin (about 285 ps at the slow corner) and on
-the register that the top's port budget counts from (about 520 ps). A port
+top's clock path to the lane's pin (about 330 ps at the slow corner) and on
+the register that the top's port budget counts from (about 585 ps). A port
 gets no reconvergence credit, so this share is lost in full. Measured on the
 top of ec830a0 against the lane's own slack, the top took 25 to 30 ps more
 than the lane's earlier budgets on the header inputs, 32 to 34 ps on the
@@ -345,7 +354,7 @@ Even so, the result link does not close at the top. Its input and output
 share one register in the lane, the ready copy that captures ``res_ready``
 and selects the result slice, and each crossing loses about 35 ps to the
 top's derates. That time has to come from the top's clock tree, whose
-registers sit about 520 ps after the clock pin at the slow corner.
+registers sit about 585 ps after the clock pin at the slow corner.
 
 Wires of the top are estimated on M5 during placement, because its nets are
 mostly long bus runs on M4 to M6. The lane keeps the platform's average.
