@@ -291,3 +291,23 @@ column.
      - 0
      - 128,410
      - south_links
+   * - cls_top
+     - 8303480 (layout rebuilt by 66ab490)
+     - GDS, sign-off in two runs without DRC
+     - -39.7 (sign-off -28.8, 23 endpoints)
+     - -12,315 (sign-off -140)
+     - +5.3 (sign-off +3.9)
+     - not read
+     - 0 (router); sign-off DRC not run
+     - 124,853
+     - status_node
+   * - cls_lane
+     - 539f176 (layout rebuilt by 66ab490)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - -28.7 (sign-off +0.2)
+     - -2,007
+     - +8.3 (sign-off +8.1)
+     - not read
+     - 0
+     - 50,910
+     - status_node

@@ -139,3 +139,61 @@ views. It made the loop worse: the views' minimum period rose from 718.97
 to 724.38 ps, and the routed repair's worst from -28.7 to -45.9 ps (-60.2
 ps after the tree, bounds included). It was not kept, and the trial lane had
 no sign-off run.
+
+Sign-off of the top of 8303480, at 66ab490
+------------------------------------------
+
+The machine was replaced, so every layout was built again from commit
+66ab490 in a clean-checkout run of ``make ci`` (31 min). The top's flow gave
+the same figures as on 8303480 (routed repair -39.74 ps setup, +5.33 ps
+hold, 0 router violations), and so did the lane's.
+
+The top's whole run (``signoff run signoff/cls_top.toml -j 3 --record``)
+was stopped once DRC was the only long group left. The deck splits the
+top's GDS into 516 windows, each checked on one thread; the first 24 took
+5.7 minutes each on average (up to 22), so the deck would need about 49
+hours of one core, 16 hours at the run's three jobs. The other groups were
+then run with ``--only`` into a folder of their own. Together::
+
+    PASS  lock, design, size, structure, crossings, equiv, placement, rtl,
+          grid, power, lvs, electrical, parasitics, corners, bench,
+          coverage                                       (whole run)
+    PASS  ir (1.11%, 7.79 mV), macros, exceptions, clocks, constrained,
+          sdc, routing, gatesim                          (--only run)
+    OPEN  slack        34 of 36 items passed
+          setup/func/SS: -0.028844 ns, res0_ready to u_lane0/res_ready;
+          23 of 66005 endpoints miss, by 0.1404 ns in all
+          min_period/func/SS: -0.009967 ns, u_lane0/clk
+    not run: drc
+
+The ``--only`` run also passed mutants (27 of 30 and 18 of 20 caught; the
+survivors are the status node's request check and a lane-select address
+bit, both listed in run record Mutants), levels and faults. Its goals group
+could not judge, since the lane's rate and latency come from the bench and
+the die area from placement, which that run did not include; a third run
+of bench, placement and goals (``--only``) passes all three: 741 M/s on the slowest lane, 16 cycles, and a die of
+255,160 um2 against at most 258,500.
+
+The slack group reads the same as the earlier slack and electrical run on
+this layout. The worst path, grouped by clock:
+
+======================================= ============
+res0_ready to u_lane0/res_ready         ps
+======================================= ============
+Reference register's clock, late        593.2
+Input delay (port budget)               460.0
+Port buffer and wire                    26.3
+Lane's clock pin, early                 288.5
+Uncertainty                             -20.0
+Lane's setup arc at res_ready           -73.2 (data may arrive after the pin's edge)
+Slack                                   -28.8
+======================================= ============
+
+The reference register is clocked through 15 buffers and a clock
+gate, the lane's pin through 8, and only the first six are shared, with no
+reconvergence credit for a port, so about 44 ps of the period go to the
+5% derates.
+
+Flat timing (``make flat`` on the two whole runs' extractions at 66ab490):
+setup -45.3 ps at the slow corner, hold +3.9 ps at the fast corner, as on
+8303480.
