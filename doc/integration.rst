@@ -76,19 +76,19 @@ Typical      154 ps           200 ps
 Fast         129 ps           165 ps
 ============ ================ ================
 
-At the slow corner the stage reports of the build of dc2f15d give the latest and
-the earliest sink of the pair of sinks that sets the skew
-(``build/cls_top/cts_skew.txt`` and ``eco_skew.txt``).
+At the slow corner the stage reports of the build of commit 66ab490 (the
+top of 8303480) give the latest and the earliest sink of the pair of sinks
+that sets the skew (``build/cls_top/cts_skew.txt`` and ``eco_skew.txt``).
 
 ====================== ================================ =================================
 Stage                  ``clk``, latest and earliest     ``ring_clk``, latest and earliest
 ====================== ================================ =================================
-After the clock tree   748.8 ps, a response stage of    138.4 ps, the ring stop's input
-                       lane 3, and 413.7 ps at          buffer, and 92.8 ps at a clock
-                       ``u_lane3/clk``                  gate
-After routed repair    735.9 ps, a response stage of    131.4 ps and 86.3 ps at the
-                       lane 0, and 380.9 ps at          same sinks
-                       ``u_lane0/clk``
+After the clock tree   605.4 ps, a response stage of    142.0 ps, the ring stop's input
+                       lane 2, and 278.0 ps at          buffer, and 83.4 ps at a clock
+                       ``u_lane2/clk``                  gate
+After routed repair    607.0 ps, a response stage of    130.4 ps at the same input
+                       lane 0, and 269.5 ps at          buffer and 75.8 ps at a clock
+                       ``u_lane0/clk``                  gate
 ====================== ================================ =================================
 
 Port timing
@@ -179,8 +179,8 @@ explains in section Power and layers.
 ============================= ====== ============== ================================
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
-Lane, from its M6 straps      1%     0.68% (4.7 mV) Lane's whole sign-off, 539f176
-Top, from the M7 straps       2%     1.11% (7.8 mV) Top's sign-off ir group, 539f176
+Lane, from its M6 straps      1%     0.68% (4.7 mV) Lane's whole sign-off, 66ab490
+Top, from the M7 straps       2%     1.11% (7.8 mV) Top's sign-off ir group, 66ab490
 ============================= ====== ============== ================================
 
 Pins
@@ -271,3 +271,11 @@ table and section Revisions of the specification give it. It reads STATUS
 with READ_CLEAR, sends one header whose key has no valid row in either
 candidate, waits for its result and reads STATUS again. Bit 1 then reads 1
 on revision 1 and 0 on revision 0.
+
+Revision 1 of the top is not signed off. Besides the misses that it shares
+with revision 0, its sign-off run at commit 66ab490 finds hold misses of up
+to 44.1 ps at the slow corner on the four flops that sample each result
+link's transfer for DOUBLE_MISS, which take ``res<L>_ready`` from the ports
+(README, section Status). Until that is closed, those flops may take
+``res<L>_ready`` of the following cycle, so DOUBLE_MISS can be set or left
+clear wrongly where ``res<L>_ready`` changes from one cycle to the next.
