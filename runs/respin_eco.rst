@@ -1,6 +1,90 @@
 Metal-only respin on the routed bases
 =====================================
 
+On the base of 8303480
+----------------------
+
+The top of 8303480 keeps its status node in the middle of the south margin
+(run record Status node, band row and channel); the lane is that of
+539f176. Both bases and both respins were rebuilt from commit 66ab490, whose
+flow gives the same figures (top: routed repair -39.74 ps setup, +5.33 ps
+hold; respin reports equal to those of 8303480), and every run below was
+made on those databases.
+
+================================ ============== ==============
+Item                             cls_lane       cls_top
+================================ ============== ==============
+Spares used                      82             40
+Touched nets, longest wire       135, 225.2 um  73, 131.0 um
+Router violations, unrouted nets 0, 0           0, 0 (after one
+                                                extra round)
+Worst new path                   +52.3 ps       +33.4 ps
+Frozen check (frozen group)      PASS           PASS
+Base-layer XOR                   no layer       no layer
+                                 differs        differs
+Scan flush of the respin         8 chains pass  9 chains pass
+Sign-off                         SIGNOFF PASS   open: slack
+                                 (29 groups)
+================================ ============== ==============
+
+The new paths of the top, from its respin report at the slow corner: tap
+flops from the lanes' result pins +33.4 to +64.7 ps, tap flops to the
+sticky flop +113.1 ps, clear and reset to the sticky flop +268.2 ps, sticky
+flop to the status read data +459.6 ps. The sticky flop and its gates lie
+within 6 um of the status node. The taps add load to the result valid and
+hit outputs, which the layout tool reads at -28.2, -27.6, -22.9 and -3.8 ps
+for lanes 0 to 3 (base -6.1, -6.7, -26.5 and -14.8 ps); the flow reads
+these outputs about 30 ps worse than sign-off (``routed_setup_cls_top``).
+
+XOR and scan flush come from ``make xor-cls_lane xor-cls_top scan-respin``
+in a clean-checkout run of ``make ci`` at 66ab490 (31 min in all).
+
+The lane's revision 1 had a whole sign-off run at 66ab490 (``--record``)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed  (setup +0.4 ps, hold +8.2 ps)
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS cls_lane-respin: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+Its bench at revision 1 gives 832 M/s and 16 cycles, as on 68ac1b3.
+
+The top's revision 1 had a sign-off run of every group but DRC at 66ab490
+(``--only``, out folder ``build/signoff/cls_top-respin``; DRC is left out
+as on the base, run record Status node, band row and channel)::
+
+    PASS  lock, design, size, structure, equiv, crossings, frozen (7 of 7),
+          rtl, lvs, electrical, parasitics, corners, placement, coverage,
+          power, grid, bench, macros, ir (1.11%), routing, gatesim
+    OPEN  slack        28 of 36 items passed
+          setup/func/SS: -0.029077 ns, res0_ready to u_lane0/res_ready;
+          7 of 66010 endpoints miss, by 0.1299 ns in all
+          hold/func/SS: -0.044093 ns, res3_ready to spare_128_9/D;
+          4 of 65853 endpoints miss, by 0.1211 ns in all
+          hold/func/TT: -0.042008 ns, hold/func/FF: -0.038211 ns, the same
+          in shift mode
+          min_period/func/SS: -0.009876 ns, u_lane0/clk
+    PASS  mutants, exceptions, clocks, constrained, sdc, levels, goals
+          (832 M/s, 16 cycles, 255,160 um2), faults
+    SIGNOFF PARTIAL cls_top-respin (not signed off): 29 passed;
+    open: slack; not run: antenna, drc, rebuilt, record    (160 min)
+
+The setup misses and the minimum period are the base's. The hold misses
+are new: the four tap flops take ``res_ready`` from the port's input
+buffer through an inverter and a NOR2 only, and the port's minimum input
+delay of 0 counts from a reference register clocked at 513.5 ps at the
+slow corner (early), while lane 3's tap flop sits on a leaf reached at
+594.7 ps (late). Sign-off's setup slack on the same flops is +40.7 ps (lane
+1) to +67.5 ps (lane 3). A delay from spares on the taps' ``ready`` input
+would have to give lane 3 about 38 ps at the fast corner; taking the fast
+corner's delays at 0.64 of the slow corner's (the ratio of the clock
+arrivals), that is about 60 ps at the slow corner, and lane 3's setup would
+keep about 5 ps. This was not tried. The tap's placement, its clock leaf
+and its ``ready`` input are to be designed again against both checks, and
+the stage's own report, which times setup only, is to give hold as well.
+
 On the base of 539f176
 ----------------------
 
@@ -197,5 +281,7 @@ a verdict.
 Not checked
 -----------
 
-The top's revision 1 beyond its frozen check, XOR, scan flush and
-equivalence.
+The top's revision 1 has not had its DRC run, and neither revision of the
+top has had a whole sign-off run to its end. The project's own two-step
+equivalence proof (``make equivalence-respin-LEVEL``) was not run on the
+base of 8303480.
