@@ -32,8 +32,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# Loads and drivers
+# Loads and drivers. On the top of 8303480 the north outputs drive up to
+# 19.5 fF of wire before the top's first buffer, and a request key pin
+# sized for 4 fF reached it at 132 ps of slew, so they are sized for 20.
 set_load 4 [all_outputs]
+set_load 20 [get_ports {req_* cfg_out_*}]
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -62,15 +65,17 @@ set north_out [get_ports {req_* cfg_out_* scan_out*}]
 # reference register's (about 520 ps), with no reconvergence credit for a
 # port. Measured on the top of ec830a0 against the lane's own slack, the top
 # took 25 to 30 ps more than the old budgets on the header inputs, 32 to 34 ps
-# on the result outputs and 47 ps on res_ready. The header inputs get 370 ps
-# and the result outputs 490, the most that the lane meets with its paths as
-# they stand. res_ready gets 480, since the ready register's input also
-# needs hold delay (below). The top's remaining share is listed as a miss.
+# on the result outputs and 47 ps on res_ready. The result outputs get 490,
+# the most that the lane meets with its paths as they stand. res_ready gets
+# 480, since the ready register's input also needs hold delay (below). On
+# the top of 8303480 the header inputs still took 12.8 ps more than the
+# lane's own slack at 370 ps, so they get 385. The top's remaining share is
+# listed as a miss.
 # The tester gets 3 ns on every port while shifting.
 if {$mode eq "shift"} {
     lassign {3000 3000 3000 3000 3000 3000} header_in_max header_out_max result_in_max result_out_max north_in_max north_out_max
 } else {
-    lassign {370 340 480 490 470 420} header_in_max header_out_max result_in_max result_out_max north_in_max north_out_max
+    lassign {385 340 480 490 470 420} header_in_max header_out_max result_in_max result_out_max north_in_max north_out_max
 }
 
 # Hold on the south inputs. The top times its ports from the mean clock

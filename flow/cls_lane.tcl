@@ -153,6 +153,12 @@ set cts_setup_margin 10
 # gates, whose clock comes a subtree ahead of their registers
 set cts_useful_skew 60
 
+# Clock the node memories a tree level early. Beside the leaves they came
+# 49 ps after the class ID registers that their read data feeds, on the
+# lane's worst register path in the flow's own timing, while their own
+# inputs kept 58 ps of setup or more.
+set memory_clock_lift 1
+
 # Hold margin for the fast corner, with room for the 4 to 6 ps that flat
 # timing reads worse inside a partition than alone
 set hold_margin 8
@@ -167,6 +173,11 @@ set grt_setup_margin 5
 # met), so the final stage swaps cells on paths within 5 ps of missing to
 # faster flavors, as long as hold keeps its margin
 set flavor_setup_margin 5
+
+# Each round swaps one cell of each path, so the node-memory loop, whose
+# eighteen gates are mostly LVT, needs many rounds (five left 145 ends under
+# the margin, with the last round still swapping)
+set flavor_rounds 30
 
 # Stage whose layout the top takes
 set abstract_source 11_final

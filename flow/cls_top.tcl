@@ -131,6 +131,9 @@ set cts_setup_margin 10
 # 0 to its result ports read -131 ps at global routing, against -114 ps on
 # the band's hops with it.
 set cts_useful_skew 60
+
+# Bank memories beside the leaves, with the registers
+set memory_clock_lift 0
 set hold_margin 5
 
 # Global routing keeps a quarter of each layer for the detailed router, but
@@ -147,6 +150,7 @@ set grt_setup_margin 5
 # Faster flavors on the paths that miss or come within 5 ps of it, as in
 # the lane, wherever hold keeps its margin
 set flavor_setup_margin 5
+set flavor_rounds 30
 
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]

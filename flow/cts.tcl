@@ -89,8 +89,8 @@ foreach inst [$block getInsts] {
 }
 
 # Give each memory clock pin a buffer of its own beside the nearest leaf
-# buffer of its clock, on the same parent net, so that the memory is clocked
-# with the registers and its large pin load slows no register's edge
+# buffer of its clock, on the same parent net or one the level lifts it to,
+# so that its large pin load slows no register's edge
 set db [ord::get_db]
 set count 0
 foreach entry $macro_clocks {
@@ -114,6 +114,16 @@ foreach entry $macro_clocks {
         }
     }
     set parent [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < $memory_clock_lift} {incr level} {
+        set driver ""
+        foreach pin [$parent getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set parent [[$driver findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [$leaf getMaster] memory_clock_buffer_$count]
     set net [odb::dbNet_create $block memory_clock_net_$count]
     $net setSigType CLOCK

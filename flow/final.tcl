@@ -13,7 +13,7 @@ if {[file exists $results/10_eco.spef]} {
 
 # Swap the last near misses to faster flavors, where the level keeps a margin
 if {[info exists flavor_setup_margin]} {
-    close_by_flavor $flavor_setup_margin $hold_margin 5
+    close_by_flavor $flavor_setup_margin $hold_margin $flavor_rounds
 }
 
 # Fill the empty sites, decaps first

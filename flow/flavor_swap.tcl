@@ -11,11 +11,22 @@ proc faster_flavor {master} {
     return ""
 }
 
-# Worst hold slack through an instance's output pins at the fast corner
+# Worst hold slack through an instance's output pins at the fast corner,
+# and for a register at its data input too, whose hold time the swap changes
 proc output_hold_slack {inst} {
     set worst ""
+    set checks {}
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        set path [find_timing_paths -through $pin -path_delay min -scenes fast -group_path_count 1]
+        lappend checks -through $pin
+    }
+    if {[get_property $inst is_sequential]} {
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+            if {[get_property $pin is_clock]} continue
+            lappend checks -to $pin
+        }
+    }
+    foreach {option pin} $checks {
+        set path [find_timing_paths $option $pin -path_delay min -scenes fast -group_path_count 1]
         if {$path eq ""} continue
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} {
@@ -50,6 +61,11 @@ proc close_by_flavor {setup_margin hold_margin rounds} {
                     }
                 }
                 set previous $arrival
+            }
+            # Try the capturing register last, whose setup time falls too
+            set capture [get_cells -of_objects [get_property $path endpoint]]
+            if {$capture ne "" && ![get_property $capture is_macro] && ![get_property $capture is_hierarchical]} {
+                lappend stages [list -1 $capture]
             }
             foreach stage [lsort -real -decreasing -index 0 $stages] {
                 set inst [lindex $stage 1]
