@@ -1838,6 +1838,18 @@ module cls_tb;
       id = ring_post(OP_READ, row_address(bank, 100 + 3 * bank, 1), '0, EXP_MODEL);
     end
     ring_drain();
+
+    // Read ID between the two parts of a row write in each bank
+    // The read passes every bank with address bit 0 clear and a data flit of
+    // its own, which must not replace the staged part 0.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      id = ring_post(OP_WRITE, row_address(bank, 200 + bank, 0), {$urandom(), $urandom()}, EXP_MODEL);
+      id = ring_post(OP_READ, 32'h0000_0000, {$urandom(), $urandom()}, EXP_MODEL);
+      id = ring_post(OP_WRITE, row_address(bank, 200 + bank, 1), {$urandom(), $urandom()}, EXP_MODEL);
+      id = ring_post(OP_READ, row_address(bank, 200 + bank, 0), '0, EXP_MODEL);
+      id = ring_post(OP_READ, row_address(bank, 200 + bank, 1), '0, EXP_MODEL);
+    end
+    ring_drain();
     note("level-three words and rows written and read");
 
     // Address errors
