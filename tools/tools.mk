@@ -64,7 +64,7 @@ build/%/8_grt.odb: build/%/7_cts.odb flow/global_route.tcl
 build/%/9_route.odb: build/%/8_grt.odb flow/detail_route.tcl
 	$(call tools_stage,detail_route,$*)
 
-build/%/10_eco.odb: build/%/9_route.odb flow/eco.tcl tools/hooks/eco.tcl
+build/%/10_eco.odb: build/%/9_route.odb flow/eco.tcl flow/eco_edits.tcl flow/flavor_swap.tcl tools/hooks/eco.tcl
 	$(call tools_stage,eco,$*)
 
 build/%/11_final.odb build/%/11_final.gds &: build/%/10_eco.odb flow/final.tcl flow/flavor_swap.tcl tools/hooks/final.tcl
