@@ -152,6 +152,22 @@ set grt_setup_margin 5
 set flavor_setup_margin 5
 set flavor_rounds 30
 
+# Routed repair. Sign-off of the top of 7d44364 found 70 setup misses, most
+# of them band responses behind chains of up to eight hold buffers (160 ps)
+# that the repair had put in on estimated wires, while their hold slack at
+# the fast corner was 60 to 150 ps. Buffers on paths within 30 ps of a
+# setup miss go wherever both corners keep the hold margin and 3 ps more.
+set hold_trim_setup_margin 30
+set hold_trim_guard 3
+
+# The routed repair leaves paths that end at a lane's pin as they are, and
+# the top of 7d44364 kept seven of them at up to -45 ps, through chains of
+# BUFx2 and BUFx3 driving 18 to 25 fF at 100 to 140 ps of slew. Buffers and
+# inverters on paths within 10 ps of a miss that drive over 8 fF go one
+# size up, wherever hold keeps its margin.
+set sizing_setup_margin 10
+set sizing_load_limit 8
+
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }

@@ -1,6 +1,8 @@
 # Timing repair on the routed layout
 
 source flow/common.tcl
+source flow/eco_edits.tcl
+source flow/flavor_swap.tcl
 puts "eco: $design"
 load_stage_corners 9_route
 set ::clock_tree_built 1
@@ -19,10 +21,28 @@ if {$violations} {
     time_on_wires global_routing
 } else {
     extract_routed_wires $results/10_eco_base.spef
+
+    # Take out the hold buffers that near setup misses no longer need
+    if {[info exists hold_trim_setup_margin]} {
+        global_route -start_incremental
+        reroute_nets [trim_hold_buffers $hold_trim_setup_margin $hold_margin $hold_trim_guard] $results/eco_trim_drc.rpt
+        extract_routed_wires $results/10_eco_base.spef
+    }
+
     unset_case_analysis [get_ports scan_en]
     run_hook eco
     set_case_analysis 0 [get_ports scan_en]
     extract_routed_wires $results/10_eco.spef
+
+    # Upsize the drivers that the repair leaves on the last misses
+    if {[info exists sizing_setup_margin]} {
+        set changed [upsize_late_drivers $sizing_setup_margin $hold_margin $sizing_load_limit]
+        if {[llength $changed]} {
+            global_route -start_incremental
+            reroute_nets [legalize_changed $changed] $results/eco_sizing_drc.rpt
+            extract_routed_wires $results/10_eco.spef
+        }
+    }
 }
 
 # Report
