@@ -86,7 +86,11 @@ reaches the lanes' clock pins through 8 levels of buffers, at about 300 ps
 in its own estimate, and then balances the top's registers, through up to 17
 levels, with the lanes' registers behind their own tree of about 264 ps. A
 shallower top therefore needs both a faster route to the lanes' pins and a
-shallower tree inside the lane.
+shallower tree inside the lane. Inside the lane the node memories take
+their clock from the net one level above their nearest leaf buffer, since
+their reads into the class ID registers are the lane's longest register
+paths and their own inputs keep about 60 ps of setup to spare.
+
 With ``clk`` on the west edge (commit 96229da) the top's registers were
 clocked 705 ps after the pin at the slow corner. A trunk of placed buffers
 from the pin to a tap above each lane, with the tree builder working below
@@ -334,9 +338,14 @@ the register that the top's port budget counts from (about 585 ps). A port
 gets no reconvergence credit, so this share is lost in full. Measured on the
 top of ec830a0 against the lane's own slack, the top took 25 to 30 ps more
 than the lane's earlier budgets on the header inputs, 32 to 34 ps on the
-result outputs and 47 ps on ``res_ready``. The lane now budgets 370 ps for
-the header inputs and 490 ps for the result outputs, which is what its paths
-meet, and 480 ps for ``res_ready``. The header outputs keep 340 ps.
+result outputs and 47 ps on ``res_ready``. The lane now budgets 490 ps for
+the result outputs, which is what its paths meet, and 480 ps for
+``res_ready``. On the top of 8303480 the header inputs still took 12.8 ps
+more than the lane's own slack at 370 ps, so they get 385 ps. The header
+outputs keep 340 ps. The north outputs are sized for 20 fF, the wire that a
+lane pin drives at the top before the first buffer (19.5 fF on lane 2's
+request key), where the lane's default load of 4 fF left that pin at 132 ps
+of slew.
 
 The header inputs must hold 15 ps after the reference. A lane register's
 clock also runs through the top's tree, 313 ps after the pin at the fast
@@ -354,7 +363,12 @@ Even so, the result link does not close at the top. Its input and output
 share one register in the lane, the ready copy that captures ``res_ready``
 and selects the result slice, and each crossing loses about 35 ps to the
 top's derates. That time has to come from the top's clock tree, whose
-registers sit about 585 ps after the clock pin at the slow corner.
+registers sit about 585 ps after the clock pin at the slow corner. The tree
+builder balances those registers against the lanes' pins plus the lanes'
+own latest clock path, so the lane's tree sets the top's depth. A shorter
+clock path in the lane moves the register that the link's budgets count
+from earlier without moving the lane's result registers, which costs the
+result outputs what it gives ``res_ready``.
 
 Wires of the top are estimated on M5 during placement, because its nets are
 mostly long bus runs on M4 to M6. The lane keeps the platform's average.

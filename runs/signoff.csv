@@ -1,18 +1,18 @@
 name,figure,value
 cls_lane,bench_lane_mlps,741
 cls_lane,bench_latency_cycles,16
-cls_lane,cell_area_um2,9684.85
+cls_lane,cell_area_um2,9646.51
 cls_lane,core_area_um2,34029.3
 cls_lane,die_area_um2,34832.8
 cls_lane,excepted_endpoints,0
 cls_lane,exceptions,1
-cls_lane,hold_slack_ns,0.008149
+cls_lane,hold_slack_ns,0.006838
 cls_lane,period_ns,0.709
-cls_lane,power_mw,70.7122
-cls_lane,setup_slack_ns,0.000231
-cls_lane,synth_cells,37593
+cls_lane,power_mw,71.6433
+cls_lane,setup_slack_ns,0.003744
+cls_lane,synth_cells,37560
 cls_lane,timed_endpoints,67786
-cls_lane,wire_length_um,569682
+cls_lane,wire_length_um,578361
 cls_lane-respin,bench_lane_mlps,832
 cls_lane-respin,bench_latency_cycles,16
 cls_lane-respin,cell_area_um2,9684.85
