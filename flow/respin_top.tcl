@@ -261,9 +261,29 @@ proc input_net {inst pin} {
     [$inst findITerm $pin] getNet
 }
 
+# Tell whether a net carries a source net's value, through buffers and
+# pairs of inverters that the repair put in
+proc follows {net source} {
+    set inverted 0
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {$net eq $source} {
+            return [expr {!$inverted}]
+        }
+        set inst [driver $net]
+        if {$inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName] -> kind]} {
+            return 0
+        }
+        if {$kind ne "BUF"} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [input_net $inst A]
+    }
+    return 0
+}
+
 set op_1_next [driver [[[dict get $registers op\[1\]] findITerm D] getNet]]
 set opcode_1_low [[[dict get $registers link_op\[1\]] findITerm QN] getNet]
-if {$op_1_next eq "" || ![string match OAI21* [[$op_1_next getMaster] getName]] || [input_net $op_1_next A1] ne $opcode_1_low} {
+if {$op_1_next eq "" || ![string match OAI21* [[$op_1_next getMaster] getName]] || ![follows [input_net $op_1_next A1] $opcode_1_low]} {
     puts "respin: the next value of the status node's op\[1\] is not the expected OAI21"
     exit 1
 }
