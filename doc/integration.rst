@@ -33,10 +33,10 @@ The clock trees clock the block's registers later than the clock pins by
 their insertion delay. The port budgets count from the mean arrival at the
 registers, so this delay is the figure that you match. The table gives the
 mean arrival at the top's own registers from flat timing of the top of
-commit 8303480 and the lane of 539f176 (``make flat``), which reads the
+commit 940c945 and the lane of 7d44364 (``make flat``), which reads the
 midpoint of the early and late arrivals with the 5% derates. The lanes'
-registers are clocked 7 ps after it at the slow corner and 10 ps at the
-fast corner. The typical
+registers are clocked 16.5 ps after it at the slow corner and 18.6 ps at
+the fast corner. The typical
 corner and ``ring_clk`` were not timed on this layout, and their figures
 come from the top's whole sign-off run at commit 96229da, where ``clk`` was
 clocked from the west edge.
@@ -44,7 +44,7 @@ clocked from the west edge.
 ============ ============ ============ ============
 Clock        Slow corner  Typical      Fast corner
 ============ ============ ============ ============
-``clk``      585 ps       518 ps       374 ps
+``clk``      527 ps       518 ps       344 ps
                           (96229da)
 ``ring_clk`` 118 ps       89 ps        72 ps
              (96229da)    (96229da)    (96229da)
@@ -76,19 +76,20 @@ Typical      154 ps           200 ps
 Fast         129 ps           165 ps
 ============ ================ ================
 
-At the slow corner the stage reports of the build of commit 66ab490 (the
-top of 8303480) give the latest and the earliest sink of the pair of sinks
-that sets the skew (``build/cls_top/cts_skew.txt`` and ``eco_skew.txt``).
+At the slow corner the stage reports of the build of commit 940c945 (the
+top of 940c945 on the lane of 7d44364) give the latest and the earliest sink
+of the pair of sinks that sets the skew (``build/cls_top/cts_skew.txt`` and
+``eco_skew.txt``).
 
 ====================== ================================ =================================
 Stage                  ``clk``, latest and earliest     ``ring_clk``, latest and earliest
 ====================== ================================ =================================
-After the clock tree   605.4 ps, a response stage of    142.0 ps, the ring stop's input
-                       lane 2, and 278.0 ps at          buffer, and 83.4 ps at a clock
+After the clock tree   556.6 ps, a response stage of    123.6 ps, the ring stop's input
+                       lane 2, and 271.2 ps at          register, and 75.4 ps at a clock
                        ``u_lane2/clk``                  gate
-After routed repair    607.0 ps, a response stage of    130.4 ps at the same input
-                       lane 0, and 269.5 ps at          buffer and 75.8 ps at a clock
-                       ``u_lane0/clk``                  gate
+After routed repair    540.0 ps, a response stage of    115.7 ps at the ring stop's state
+                       lane 3, and 236.2 ps at          register and 69.3 ps at a clock
+                       ``u_lane3/clk``                  gate
 ====================== ================================ =================================
 
 Port timing
@@ -179,7 +180,7 @@ explains in section Power and layers.
 ============================= ====== ============== ================================
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
-Lane, from its M6 straps      1%     0.68% (4.7 mV) Lane's whole sign-off, 66ab490
+Lane, from its M6 straps      1%     0.63% (4.4 mV) Lane's whole sign-off, 3777a43
 Top, from the M7 straps       2%     1.11% (7.8 mV) Top's sign-off ir group, 66ab490
 ============================= ====== ============== ================================
 
@@ -273,7 +274,8 @@ candidate, waits for its result and reads STATUS again. Bit 1 then reads 1
 on revision 1 and 0 on revision 0.
 
 Revision 1 of the top is not signed off. Besides the misses that it shares
-with revision 0, its sign-off run at commit 66ab490 finds hold misses of up
+with revision 0, its sign-off run at commit 66ab490 (on the top of 8303480)
+finds hold misses of up
 to 44.1 ps at the slow corner on the four flops that sample each result
 link's transfer for DOUBLE_MISS, which take ``res<L>_ready`` from the ports
 (README, section Status). Until that is closed, those flops may take

@@ -129,7 +129,7 @@ The clock trees delay the reference edges behind the clock pins by the
 insertion delays below, the mean arrival at the top's registers as the
 midpoint of the early and late arrivals with 5% derates. Those of ``clk`` at
 the slow and fast corners come from flat timing of the routed top of
-commit 8303480 and the lane of 539f176, where ``clk`` enters on the south
+commit 940c945 and the lane of 7d44364, where ``clk`` enters on the south
 edge. The others come from
 the routed top of commit 6c3768c, with ``clk`` on the west edge, and were
 not measured again.
@@ -140,7 +140,7 @@ resets are asynchronous and need no timing against either clock.
 ============ ================ ================ ================
 Clock        Slow corner      Typical corner   Fast corner
 ============ ================ ================ ================
-``clk``      585 ps           465 ps (6c3768c) 374 ps
+``clk``      527 ps           465 ps (6c3768c) 344 ps
 ``ring_clk`` 121 ps           90 ps            73 ps
 ============ ================ ================ ================
 

@@ -74,14 +74,15 @@ slow corner, and the top's tree balances the lanes' registers with its own.
 =============================== =============== ===============
 Mean clock arrival              Slow corner     Fast corner
 =============================== =============== ===============
-Top registers                   585 ps          374 ps
-Lane clock pins                 328 ps          218 ps
-Lane registers                  592 ps          383 ps
+Top registers                   527 ps          344 ps
+Lane clock pins                 311 ps          217 ps
+Lane registers                  544 ps          363 ps
 =============================== =============== ===============
 
 The figures come from flat timing (``make flat``) of the routed top of
-commit 8303480 and the lane of 539f176 (507, 294 and 518 ps at the slow
-corner on dc2f15d). The lanes' registers set this depth: the tree builder
+commit 940c945 and the lane of 7d44364 (585, 328 and 592 ps at the slow
+corner on 8303480 with the lane of 539f176, 507, 294 and 518 ps on
+dc2f15d). The lanes' registers set this depth: the tree builder
 reaches the lanes' clock pins through 8 levels of buffers, at about 300 ps
 in its own estimate, and then balances the top's registers, through up to 17
 levels, with the lanes' registers behind their own tree of about 264 ps. A

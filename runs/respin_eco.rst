@@ -270,6 +270,39 @@ A trunk repeated every 120 um brought the slew to 0.27 ns in a trial, but
 its reroute left the hash path at -3.6 ps, so it was not kept. The top's
 revision 1 had no sign-off run.
 
+The tap flops' hold window
+--------------------------
+
+The taps' sign-off misses on the base of 8303480 come from ``res_ready``
+itself: each port passes an inverter and a NOR2 to its tap flop, and the
+same path keeps this much setup at the slow corner (sign-off's reports of
+the revision 1 run, read with the same scripts):
+
+====== ================= ================ =========================
+Lane   Setup, slow (ps)  Hold, fast (ps)  Setup left after delay
+====== ================= ================ =========================
+0      +57.4             -24.3            +4.6
+1      +40.7             -17.9            +1.8
+2      +49.7             -28.4            -12.0
+3      +67.5             -38.2            -15.5
+====== ================= ================ =========================
+
+A spare buffer's delay at the fast corner is about 0.46 of its delay at
+the slow corner with the 5% derates (the lane's BUFx4 hold buffers on
+``res_ready``: 19.9 ps early at the fast corner, 42.7 ps late at the slow
+one), so curing the fast corner's hold takes 2.2 times as much delay at the
+slow corner. The last column is what setup would keep with exactly that
+delay and no margin. No delay fits lanes 2 and 3, and registering ready
+apart from valid and hit does not help, since the setup above is ready's
+own. The fix needs a tap that does not take ``res_ready`` from a port, or a
+different rule for when the bit is set, and is not made.
+
+On the base of 940c945 the stage completes with 40 spares, 72 touched nets
+and no router violation (taps to sticky flop +160.2 ps, sticky flop to read
+data +397.7 ps in the layout tool), after its search for the status node's
+opcode input learned to pass the inverter pair that the new repair put
+there. Revision 1 of that base has had no sign-off run.
+
 Older base (dc2f15d)
 --------------------
 

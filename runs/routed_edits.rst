@@ -147,3 +147,15 @@ derates. Each was judged at the clock tree and was not routed to sign-off.
   clock path fell by only 9 ps (241.8 to 233.1 ps at the smallest slews),
   and the views' minimum period rose to 714.3 ps. Clusters of 40 in 60 um
   with BUFx24 gave 219.3 to 246.4 ps.
+
+Sign-off of the top of 940c945
+------------------------------
+
+A run of every group but DRC and mutants (``--only``, at commit 3777a43)
+passed lock, design, size, structure, equiv, crossings, grid, bench, rtl,
+placement, coverage, parasitics, electrical, corners, LVS, macros and power,
+and left slack open as in the table above. Flat timing (``make flat`` on
+that run's extraction and the lane's whole run) reads setup -50.9 ps at the
+slow corner, from ``res2_ready`` into lane 2's ready copies, and hold
++3.7 ps at the fast corner. Mean clock arrivals at the slow corner: top
+registers 527.2 ps, lanes' pins 311.1 ps, lanes' registers 543.7 ps.

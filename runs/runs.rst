@@ -311,3 +311,23 @@ column.
      - 0
      - 50,910
      - status_node
+   * - cls_lane
+     - 7d44364
+     - GDS, whole sign-off at 3777a43 (SIGNOFF PASS)
+     - -30.1 (sign-off +3.7)
+     - -2,677
+     - +6.9 (sign-off +6.8)
+     - not read
+     - 0
+     - 50,338
+     - routed_edits
+   * - cls_top
+     - 940c945 (lane of 7d44364)
+     - GDS, sign-off without DRC and mutants
+     - -59.2 (sign-off -37.8, 5 endpoints; result outputs -6.1, 35 endpoints)
+     - -21,932 (sign-off -153)
+     - +5.4 (sign-off -2.4)
+     - not read
+     - 0 (router); sign-off DRC not run
+     - 130,365
+     - routed_edits
