@@ -181,7 +181,7 @@ explains in section Power and layers.
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
 Lane, from its M6 straps      1%     0.63% (4.4 mV) Lane's whole sign-off, 3777a43
-Top, from the M7 straps       2%     1.11% (7.8 mV) Top's sign-off ir group, 66ab490
+Top, from the M7 straps       2%     1.13% (7.9 mV) Top's sign-off ir group, 3777a43
 ============================= ====== ============== ================================
 
 Pins

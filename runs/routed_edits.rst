@@ -154,7 +154,11 @@ Sign-off of the top of 940c945
 A run of every group but DRC and mutants (``--only``, at commit 3777a43)
 passed lock, design, size, structure, equiv, crossings, grid, bench, rtl,
 placement, coverage, parasitics, electrical, corners, LVS, macros and power,
-and left slack open as in the table above. Flat timing (``make flat`` on
+and left slack open as in the table above. The machine's memory limit then
+stopped it, while a clean-checkout CI run shared the machine. Two more
+``--only`` runs passed routing and IR (1.13%, 7.9 mV at 545 mW); their
+exceptions, clocks, constrained, SDC, levels, faults, goals and gatesim
+groups had not ended when this record was written. Flat timing (``make flat`` on
 that run's extraction and the lane's whole run) reads setup -50.9 ps at the
 slow corner, from ``res2_ready`` into lane 2's ready copies, and hold
 +3.7 ps at the fast corner. Mean clock arrivals at the slow corner: top
