@@ -40,14 +40,17 @@ check-layout: route early equivalence check-floorplan check-route check-targets 
 # Whole sign-off of both revisions at every level from a clean checkout,
 # recording their figures in runs/, then the project's own checks across the
 # levels and on the respin. Every step runs, and the target fails if any did.
+# The runs go one after another on 12 cores: the top's DRC alone samples
+# 516 windows of about 5.7 minutes of one core each.
+SIGNOFF_CORES := 12
 signoff: route
 	@status=0; \
-	signoff run signoff/cls_lane.toml -j 4 --record --out $(SIGNOFF_OUT)/cls_lane || status=1; \
-	signoff run signoff/cls_top.toml -j 2 --record --out $(SIGNOFF_OUT)/cls_top || status=1; \
+	signoff run signoff/cls_lane.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/cls_lane || status=1; \
+	signoff run signoff/cls_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/cls_top || status=1; \
 	$(MAKE) -k check-route check-targets check-scan flat xprop-cls_top || status=1; \
 	$(MAKE) respin-design respin-cls_lane respin-views-cls_lane respin-cls_top synth-respin-cls_lane synth-respin-cls_top || status=1; \
-	signoff run signoff/respin/cls_lane.toml -j 4 --record --out $(SIGNOFF_OUT)/cls_lane-respin || status=1; \
-	signoff run signoff/respin/cls_top.toml -j 2 --record --out $(SIGNOFF_OUT)/cls_top-respin || status=1; \
+	signoff run signoff/respin/cls_lane.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/cls_lane-respin || status=1; \
+	signoff run signoff/respin/cls_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/cls_top-respin || status=1; \
 	$(MAKE) -k xor-cls_lane xor-cls_top scan-respin xprop-respin equivalence-respin-cls_lane equivalence-respin-cls_top || status=1; \
 	exit $$status
 

@@ -301,7 +301,41 @@ On the base of 940c945 the stage completes with 40 spares, 72 touched nets
 and no router violation (taps to sticky flop +160.2 ps, sticky flop to read
 data +397.7 ps in the layout tool), after its search for the status node's
 opcode input learned to pass the inverter pair that the new repair put
-there. Revision 1 of that base has had no sign-off run.
+there.
+
+Sign-off's slack group on that revision 1 (``signoff run
+signoff/respin/cls_top.toml --only slack`` at e217d15) reads the taps as
+follows, each from its port's ``res_ready``. The last column is the tap's
+clock arrival against the reference register that the port budgets count
+from (sign-off's ``sink`` and ``reference`` rows, without derates):
+
+====== =========== ========== ========== ============================
+Lane   Setup, SS   Hold, SS   Hold, FF   Clock against reference, SS
+====== =========== ========== ========== ============================
+0      +65.0 ps    -29.8 ps   -24.6 ps   -13.5 ps
+1      +87.3 ps    -55.4 ps   -41.5 ps   +11.2 ps
+2      +57.2 ps    -24.1 ps   -22.9 ps   -5.1 ps
+3      +78.4 ps    -44.8 ps   -39.6 ps   +5.0 ps
+====== =========== ========== ========== ============================
+
+At the slow corner alone every tap has a window of 32 to 35 ps, so delay
+that counts the same for setup and hold would fit. The fast corner's hold
+binds: delay that gains H ps there costs about H / 0.47 at the slow corner
+for a spare gate, and about H / 0.58 for a clock taken one tree level
+earlier (the leaf buffers take 33 to 36 ps at the slow corner and 18 to 21
+ps at the fast one in the layout tool's timing of this database). Lanes 1
+and 3 need 44.5 and 42.6 ps at the fast corner with 3 ps of margin. From
+spare gates alone that is 95 and 91 ps at the slow corner, more than their
+87.3 and 78.4 ps of setup. A clock more than about 30 ps ahead of the
+reference breaks sign-off's bound on the clocks of registers on port
+paths, so the clock can move about 38 and 32 ps; with the rest from spare
+gates the two taps would keep +1.3 and -5.6 ps of setup. Both remedies
+were therefore worked out on these figures and not built; the one untried idea is delay that does not scale
+with the corner, that is wire, which a metal-only change cannot size to a
+few picoseconds. The lanes' own ``ready`` copies, which capture the same
+ports behind the top's three hold buffers, miss on this link as well
+(``cls_top:slack``), so a tap that takes ``ready`` from a port shares the
+base's open window.
 
 Older base (dc2f15d)
 --------------------

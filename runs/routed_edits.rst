@@ -151,6 +151,27 @@ derates. Each was judged at the clock tree and was not routed to sign-off.
 Sign-off of the top of 940c945
 ------------------------------
 
+The whole run (``signoff run signoff/cls_top.toml -j 12 --record`` at
+commit e217d15, on the top of 940c945 with the lane of 7d44364) took
+72 minutes on 12 cores and ended::
+
+    PASS  drc          3 of 3 items passed, 4188 s
+            note: 259244 markers lie in 13 rules that stock blocks break
+            too, and are not judged
+    SIGNOFF OPEN cls_top (not signed off): 29 passed; open: slack;
+    not applicable: frozen, antenna, rebuilt, record
+
+Every group but slack passed, DRC included: the deck checked 516 sampled
+windows of 10 um in about ten minutes of wall time, where the earlier
+estimate of 49 core-hours had come from a machine that other runs shared.
+Slack missed only as listed (setup -37.8 ps on ``res2_ready``, 5 endpoints;
+result outputs -6.1 ps, 35 endpoints; hold -2.4 ps on ``res3_ready`` at the
+fast corner in both modes). Its figures are in ``runs/signoff.csv``: IR
+1.13% at 545.3 mW, 89,545 synthesized cells, 2.53 m of signal wire.
+
+Earlier runs in parts
+~~~~~~~~~~~~~~~~~~~~~
+
 A run of every group but DRC and mutants (``--only``, at commit 3777a43)
 passed lock, design, size, structure, equiv, crossings, grid, bench, rtl,
 placement, coverage, parasitics, electrical, corners, LVS, macros and power,

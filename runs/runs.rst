@@ -323,11 +323,11 @@ column.
      - routed_edits
    * - cls_top
      - 940c945 (lane of 7d44364)
-     - GDS, sign-off without DRC and mutants
+     - GDS, whole sign-off at e217d15 (SIGNOFF OPEN, slack only)
      - -59.2 (sign-off -37.8, 5 endpoints; result outputs -6.1, 35 endpoints)
      - -21,932 (sign-off -153)
      - +5.4 (sign-off -2.4)
      - not read
-     - 0 (router); sign-off DRC not run
+     - 0 (router); sign-off DRC passes
      - 130,365
      - routed_edits

@@ -27,9 +27,18 @@ cls_lane-respin,setup_slack_ns,0.000446
 cls_lane-respin,synth_cells,37647
 cls_lane-respin,timed_endpoints,67820
 cls_lane-respin,wire_length_um,570776
+cls_top,bench_lane_mlps,741
+cls_top,bench_latency_cycles,16
+cls_top,cell_area_um2,20815
+cls_top,core_area_um2,252671
+cls_top,die_area_um2,255159
 cls_top,excepted_endpoints,628
 cls_top,exceptions,7
+cls_top,hold_slack_ns,-0.002401
 cls_top,max_delays_ns,0.709
-cls_top,power_mw,544.72
-cls_top,timed_endpoints,133138
-cls_top,wire_length_um,2.47765e+06
+cls_top,period_ns,0.709
+cls_top,power_mw,545.312
+cls_top,setup_slack_ns,-0.037827
+cls_top,synth_cells,89545
+cls_top,timed_endpoints,133144
+cls_top,wire_length_um,2.53249e+06
