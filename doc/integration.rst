@@ -249,8 +249,9 @@ mean, and at another corner it can lie a little off that corner's mean. The
 GDS holds no layout for the 32 bank memories and the lanes' 32 node
 memories, which the kit gives as abstracts only.
 
-The base of both levels took about two minutes on four threads. Until the respin is
-built, you run ``make handoff HANDOFF_BASE_ONLY=1``, otherwise the target
+Both revisions of both levels took about six minutes on two threads, on the
+lane of commit 7d44364, the top of 940c945 and their revision 1, at commit
+0e14bab. Until the respin is built, you run ``make handoff HANDOFF_BASE_ONLY=1``, otherwise the target
 fails on the missing revision.
 
 Revisions

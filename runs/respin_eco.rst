@@ -1,6 +1,83 @@
 Metal-only respin on the routed bases
 =====================================
 
+On the bases of 7d44364 and 940c945
+-----------------------------------
+
+Revision 1 of the lane of 7d44364 and the top of 940c945, built by the
+metal-only stages at commit 582a31e. The whole sign-off runs were made at
+0e14bab, one level at a time on 12 cores (``--record``).
+
+================================ ============== ==============
+Item                             cls_lane       cls_top
+================================ ============== ==============
+Spares used                      83             40
+Router violations, unrouted nets 0, 0           0, 0
+Worst new path (layout tool)     +45.5 ps       +49.6 ps
+Frozen check (frozen group)      PASS           PASS
+Base-layer XOR                   no layer       no layer
+                                 differs        differs
+Scan flush of the respin         8 chains pass  9 chains pass
+Sign-off                         SIGNOFF PASS   SIGNOFF OPEN,
+                                 (29 groups)    slack only
+                                                (30 groups)
+================================ ============== ==============
+
+The lane's run took 25 minutes: setup +4.0 ps, hold +4.2 ps, IR 0.63%
+(4.4 mV) at 71.6 mW, mutants 29 of 30 and 18 of 20 caught, the bench at
+revision 1 832 M/s and 16 cycles, equiv and rtl passed against the patched
+RTL, DRC and LVS passed.
+
+The top's run took 77 minutes and ended SIGNOFF OPEN with 30 groups passed,
+DRC, LVS, frozen, levels and IR (1.13%, 7.9 mV at 544.7 mW) among them,
+mutants 28 of 30 and 19 of 20 caught, and slack open as listed
+(``cls_top:slack``): setup -46.7 ps from ``res2_ready`` into lane 2
+(4 endpoints), the result outputs -4.7 ps on ``res1_hit`` (5 endpoints),
+and hold at the four tap flops, -55.4 ps at the slow corner and -41.5 ps at
+the fast one (see The tap flops' hold window below). A first whole run of
+the top's revision 1, made before the lane's revision 1 had a finished run,
+failed its levels group (no run of the lane's own had judged that GDS) and
+counted no lane power (258.1 mW); its figures in ``runs/signoff.csv`` were
+replaced by those of the run above.
+
+The new paths of the two stages, from their reports at the slow corner in
+the layout tool's timing (slack in ps)::
+
+    lane: fragment flag, edge 5                  523.4 -> 219.7
+          fragment flag, edge 6 (spare copies)   404.9 ->  45.5
+          source / destination port class, key   259.4 / 282.4 -> 166.1 / 159.6
+          source / destination port class, hash  161.0 / 162.6 ->  80.3 /  86.8
+    top:  lanes 0 to 3 result pins to tap flop   65.5, 77.7, 49.6, 66.5
+          tap flops to sticky flop               160.2
+          clear and reset to sticky flop         221.2
+          sticky flop to status read data        397.7
+          res0 to res3 valid and hit ports       -39.4, -39.8, -50.0, -37.8
+                                                 -> -60.6, -63.6, -54.2, -46.4
+
+The layout tool reads the result ports about 50 ps worse than sign-off
+(``routed_setup_cls_top``).
+
+XOR and scan flush come from ``make xor-cls_lane xor-cls_top scan-respin``
+at 582a31e (the XOR took 54 s for the lane and 284 s for the top).
+
+The project's own two-step equivalence proof (``make
+equivalence-respin-cls_lane``) proved the patched RTL equal to its
+synthesis (EQUIVALENT), and ended INCONCLUSIVE on its second step, the
+synthesis against the respin's netlist gate to gate, at its 600 s budget.
+Four further trials were run by hand in scratch folders, and none reached a
+verdict: the second step with a budget of 3000 s (the search gave up at
+1064 s, no relation between the registers found), the second step in mode
+reset with unset registers coupled (INCONCLUSIVE at 507 s), and one proof
+of the patched RTL against the respin's netlist, as the base's own check
+makes it, with the hints of the patched synthesis (INCONCLUSIVE at 2266 s,
+2091 registers without partner) and with the base's hints (INCONCLUSIVE at
+2285 s). In each the 18 flag copies, which no reset sets, had no partner,
+and no run was found in which the designs part. Sign-off's equiv and rtl
+groups, which compare the respin with the patched RTL, passed at both
+levels; the project's own proof of the lane's revision 1 stays open. At the
+top both steps ended EQUIVALENT (``make equivalence-respin-cls_top`` at
+0e14bab, under a minute each), with the lanes as black boxes.
+
 On the base of 8303480
 ----------------------
 
@@ -348,7 +425,9 @@ a verdict.
 Not checked
 -----------
 
-The top's revision 1 has not had its DRC run, and neither revision of the
-top has had a whole sign-off run to its end. The project's own two-step
-equivalence proof (``make equivalence-respin-LEVEL``) was not run on the
-base of 8303480.
+On the bases of 7d44364 and 940c945 every level of both revisions had a
+whole sign-off run to its end (DRC included). The project's own two-step
+equivalence proof was not run on the base of 8303480, and its second step
+on the lane of 7d44364 reached no verdict (above). ``signoff run
+--release`` has not been run on any configuration, and no clean-checkout
+``make signoff`` has been made.

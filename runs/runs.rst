@@ -331,3 +331,23 @@ column.
      - 0 (router); sign-off DRC passes
      - 130,365
      - routed_edits
+   * - cls_lane, revision 1
+     - 7d44364, metal-only stage at 582a31e
+     - GDS, whole sign-off at 0e14bab (SIGNOFF PASS)
+     - +45.5 on the new paths (sign-off +4.0)
+     - not read
+     - sign-off +4.2
+     - not read
+     - 0
+     - 50,338
+     - respin_eco
+   * - cls_top, revision 1
+     - 940c945, metal-only stage at 582a31e
+     - GDS, whole sign-off at 0e14bab (SIGNOFF OPEN, slack only)
+     - +49.6 on the new paths (sign-off -46.7, 4 endpoints)
+     - not read (sign-off -126)
+     - sign-off -55.4 at the tap flops
+     - not read
+     - 0 (router); sign-off DRC passes
+     - 130,365
+     - respin_eco

@@ -15,18 +15,18 @@ cls_lane,timed_endpoints,67786
 cls_lane,wire_length_um,578361
 cls_lane-respin,bench_lane_mlps,832
 cls_lane-respin,bench_latency_cycles,16
-cls_lane-respin,cell_area_um2,9684.85
+cls_lane-respin,cell_area_um2,9646.51
 cls_lane-respin,core_area_um2,34029.3
 cls_lane-respin,die_area_um2,34832.8
 cls_lane-respin,excepted_endpoints,0
 cls_lane-respin,exceptions,1
-cls_lane-respin,hold_slack_ns,0.00817
+cls_lane-respin,hold_slack_ns,0.004212
 cls_lane-respin,period_ns,0.709
-cls_lane-respin,power_mw,70.6902
-cls_lane-respin,setup_slack_ns,0.000446
-cls_lane-respin,synth_cells,37647
-cls_lane-respin,timed_endpoints,67820
-cls_lane-respin,wire_length_um,570776
+cls_lane-respin,power_mw,71.6374
+cls_lane-respin,setup_slack_ns,0.004018
+cls_lane-respin,synth_cells,37903
+cls_lane-respin,timed_endpoints,67824
+cls_lane-respin,wire_length_um,579636
 cls_top,bench_lane_mlps,741
 cls_top,bench_latency_cycles,16
 cls_top,cell_area_um2,20815
@@ -42,3 +42,18 @@ cls_top,setup_slack_ns,-0.037827
 cls_top,synth_cells,89545
 cls_top,timed_endpoints,133144
 cls_top,wire_length_um,2.53249e+06
+cls_top-respin,bench_lane_mlps,832
+cls_top-respin,bench_latency_cycles,16
+cls_top-respin,cell_area_um2,20815
+cls_top-respin,core_area_um2,252671
+cls_top-respin,die_area_um2,255159
+cls_top-respin,excepted_endpoints,628
+cls_top-respin,exceptions,7
+cls_top-respin,hold_slack_ns,-0.055442
+cls_top-respin,max_delays_ns,0.709
+cls_top-respin,period_ns,0.709
+cls_top-respin,power_mw,544.668
+cls_top-respin,setup_slack_ns,-0.046717
+cls_top-respin,synth_cells,89420
+cls_top-respin,timed_endpoints,133154
+cls_top-respin,wire_length_um,2.53388e+06
