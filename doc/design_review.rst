@@ -42,8 +42,10 @@ Findings on the first plan
        captures ``valid & ready & ~hit``, and the sticky flop in the middle
        of the south margin. In the base, these spare flops sit on the top's
        clock tree and on a scan chain.
-     - Trial of the change on the routed base database, before RTL freeze
-       (not yet run)
+     - Trial of the change on the routed base database (run record Respin
+       trial on the routed base), and revision 1's sign-off run of the top,
+       where the taps keep setup but miss hold by up to 55.4 ps (listed in
+       the pending list under the top's slack)
    * - A rule valid in both candidates while it is moved is counted twice.
      - Minor
      - The interface specification states the outcome (both banks count,
