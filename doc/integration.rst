@@ -125,7 +125,8 @@ Resets
 ------
 
 Both clocks must run while either reset is low. Each reset must stay low for
-at least 20 ns, which is five ``ring_clk`` periods and 29 cycles of ``clk``.
+at least 20 ns, which is five ``ring_clk`` periods and more than 28 cycles of
+``clk``.
 Until the first reset has passed its synchronizer after power-up, the port
 registers are unknown, so you assert both resets at power-up.
 
@@ -147,13 +148,15 @@ INIT_DONE rises         334                                   at most 400
 ======================= ===================================== =============
 
 ``hdr<L>_ready`` and ``res<L>_valid`` are low from the eighth ``clk`` edge
-after ``rst_n`` falls until the pass is over, and headers taken in the cycles
-before are dropped. A ring request during this time gets NOT_READY.
+after ``rst_n`` falls at the latest until the pass is over, and headers taken
+in the cycles before are dropped. A ring request during this time, and until
+the third ``ring_clk`` edge after INIT_DONE rises, gets NOT_READY unless it
+gets BAD_ADDRESS.
 
 A ring reset (``ring_rst_n`` low) clears the ring stop and the bridge and
 leaves lookups, tables and counters running. ``ring_in_ready`` and
 ``ring_out_valid`` are low from the fifth ``ring_clk`` edge after
-``ring_rst_n`` falls until the fourth edge after it rises. You assert it for
+``ring_rst_n`` falls at the latest until the fourth edge after it rises. You assert it for
 the whole management ring at once, with its links flushed, because a stop
 that is reset between the two flits of a message loses the message framing.
 

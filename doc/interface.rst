@@ -22,7 +22,7 @@ ring_rst_n Ring reset, active low                 Asynchronous input
 
 Both resets are synchronized inside the block. Both clocks must run while
 either reset is asserted. Each reset must stay low for at least 20 ns, which
-is five ``ring_clk`` periods and 29 cycles of ``clk``. The length covers a
+is five ``ring_clk`` periods and more than 28 cycles of ``clk``. The length covers a
 three-stage synchronizer in the slower domain with one cycle of late
 resolution, the core reset pipeline and the reset of the other side of the
 ring-to-core bridge.
@@ -33,7 +33,9 @@ level-one and level-two key registers are cleared to zero. After ``rst_n``
 rises the block runs an initialization pass that writes zero to every
 level-three word, every cross-product row and every counter. ``hdr<L>_ready``
 stays low until the pass is over, which is at most 400 cycles of ``clk`` after
-``rst_n`` rises. STATUS.INIT_DONE rises at the same time.
+``rst_n`` rises. STATUS.INIT_DONE rises within the same 400 cycles, up to
+five cycles after ``hdr<L>_ready``, and a ring request can get NOT_READY
+until the third ``ring_clk`` edge after INIT_DONE rises.
 
 A ring reset (``ring_rst_n`` low) clears the ring stop and both sides of the
 bridge, except the bridge's transaction tag counter, which only a core reset
@@ -45,10 +47,10 @@ message framing.
 
 While a domain is in reset none of its ports accepts or offers a transfer.
 ``hdr<L>_ready`` and ``res<L>_valid`` are low from the eighth ``clk`` edge
-after ``rst_n`` falls until the initialization pass is over, and headers
+after ``rst_n`` falls at the latest until the initialization pass is over, and headers
 taken in the cycles before are dropped. ``ring_in_ready`` and
 ``ring_out_valid`` are low from the fifth ``ring_clk`` edge after
-``ring_rst_n`` falls until the fourth edge after it rises. A result that was
+``ring_rst_n`` falls at the latest until the fourth edge after it rises. A result that was
 offered when the core reset arrived is withdrawn without a transfer. Until
 the first reset has passed its synchronizer after power-up, the port
 registers are unknown.
@@ -151,15 +153,20 @@ The latency of a header is the number of ``clk`` cycles from the edge at which
 it is transferred on the header link to the first edge at which its result
 could be transferred, that is, the first edge with its result on
 ``res<L>_valid`` and ``res<L>_ready`` high. Without contention, the latency is
-exactly 16 cycles: a header transferred at edge ``t`` has its result
-transferred at edge ``t+16`` when ``res<L>_ready`` is high there. Without
-contention means that the lane holds no other unfinished lookup and that no
-other lookup is queued at, granted by, or waiting in the response queue of
-either of its two banks. This is the specification's limit of 16.
+exactly 16 cycles: a header transferred at edge ``t`` has its result on
+``res<L>_valid`` from edge ``t+16``, whether ``res<L>_ready`` is high or not,
+and transferred there when ``res<L>_ready`` is high. Without contention means
+that the lane holds no other unfinished lookup, that no other lookup is
+queued at, granted by, or waiting in the response queue of either of its two
+banks, and that no configuration access to the lane's node memories or to
+either bank's cross-product memory is in progress. This is the
+specification's limit of 16.
 
 Each lane takes a header in every cycle while it has room, and on random keys,
 with all four lanes loaded and the result links ready, each lane completes at
-least one lookup every two cycles (705 million a second at 1.41 GHz). A lane
+least one lookup every two cycles (705 million a second at 1.41 GHz). The
+rate on other traffic, such as keys that all fall in one pair of banks, is
+not specified. A lane
 admits at most eight headers that have not yet been issued to the banks. When
 all eight are waiting (for bank credits, for a free reorder buffer entry or
 behind a held result link), further headers fill the two-entry skid buffer
@@ -346,9 +353,9 @@ one's reply has left, and messages behind the second request wait too. The
 stop takes the second request's two flits into its input buffer meanwhile, so
 the wait shows on ``ring_in`` from the flit after them.
 
-A request to the classifier whose opcode is not 1, 2 or 3, or whose address
-breaks the register map's rules, gets BAD_ADDRESS. These checks come before
-the NOT_READY check.
+A request to the classifier whose opcode is not 1, 2 or 3, whose address
+breaks the register map's rules, or whose opcode the register does not take,
+gets BAD_ADDRESS. These checks come before the NOT_READY check.
 
 The reply goes to the request's source, with source 0x01, the request's
 opcode plus 8, its sequence number and its address. Its data flit is the read
@@ -483,7 +490,11 @@ counter update, same row          order in which they enter the bank's counter
                                   every update that entered before it. A
                                   READ_CLEAR returns them and the next update
                                   starts from zero. Which of a READ and an
-                                  update in flight goes first is free.
+                                  update in flight goes first is free. A READ
+                                  or READ_CLEAR whose header flit is
+                                  transferred on ``ring_in`` after a result
+                                  was transferred returns that lookup's
+                                  update.
 Two lanes on one bank in one      Both lookups are served. The order between
 cycle                             lanes is free. Each lane's results still
                                   leave in header order.
@@ -492,8 +503,8 @@ Key valid in both candidates      Both hit, the result carries candidate 0's
                                   count enable is set.
 Double miss and READ_CLEAR of     Revision 1. The set wins and no miss is
 STATUS at one edge                lost, as STATUS bits describes.
-Ring request while the core is in Reply with NOT_READY, no effect.
-reset or initializing
+Ring request while the core is in Reply with NOT_READY, no effect, to a
+reset or initializing             request that does not get BAD_ADDRESS.
 Core reset during a ring          The stop answers the request in progress
 transfer                          exactly once. The core reset reaches the ring
                                   side within 5 rising edges of ``clk`` and 7
@@ -509,8 +520,8 @@ transfer                          reply. A request that reached the core
                                   before the reset completes there, once, and
                                   its reply is discarded. One that had not
                                   reached it has no effect. Software repeats
-                                  every part of a wide write that it had not
-                                  seen completed.
+                                  a wide write that it had not seen completed
+                                  from its first part.
 Request after a ring reset        Never answered with the reply of a request
                                   from before the reset.
 ================================= ============================================

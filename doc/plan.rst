@@ -254,9 +254,10 @@ set. Only a core reset resets the tag counter, so a request after a ring
 reset never reuses the tag of one still on the chain. After a ring reset the
 core side waits 128 cycles before it sends a request. That is longer than any
 transaction takes, so one that was cut off by the reset has left the chain by
-then. The ring stop replies NOT_READY at once while the synchronized
-STATUS.INIT_DONE is low, and to a request in progress when a core reset
-reaches the ring side.
+then. The ring stop checks every request against the whole register map
+first and replies BAD_ADDRESS to one that breaks it. It replies NOT_READY at
+once to the others while the synchronized STATUS.INIT_DONE is low, and to a
+request in progress when a core reset reaches the ring side.
 
 Memories
 --------
