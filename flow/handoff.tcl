@@ -1,6 +1,11 @@
 # Hand-off views of a level
 
 source flow/common.tcl
+
+# Hand off sign-off's constraints alone. The setup reserves for the
+# metal-only change are the layout's own bounds, and revision 1 spends them.
+unset -nocomplain setup_reserves
+
 set source $::env(HANDOFF_SOURCE)
 set out $::env(HANDOFF_OUT)
 puts "handoff: $design from $source at the $corner corner"
@@ -103,10 +108,26 @@ file copy -force [file rootname $source].gds $out/$design.gds
 # assumes. Each mode's file restates every constraint of the one before, so
 # reading them in turn leaves nothing of the earlier mode.
 unset ::env(SDC_NO_DRIVERS)
+proc count_bound {args} {
+    incr ::bounds_given
+}
 foreach mode {func shift} {
     set ::env(SIGNOFF_MODE) $mode
+    set ::bounds_given 0
+    trace add execution set_max_delay enter count_bound
     read_sdc constraints/$design.sdc
+    trace remove execution set_max_delay enter count_bound
     set_propagated_clock [all_clocks]
     write_sdc $out/${design}_$mode.sdc
+
+    # Check that the file bounds no path beyond what the constraints give
+    set channel [open $out/${design}_$mode.sdc]
+    set bounds_written [regexp -all -line {^\s*set_max_delay\M} [read $channel]]
+    close $channel
+    if {$bounds_written != $::bounds_given} {
+        puts "handoff: FAIL ${design}_$mode.sdc holds $bounds_written maximum delays, the constraints give $::bounds_given"
+        exit 1
+    }
+    puts "handoff: ${design}_$mode.sdc holds $bounds_written maximum delays, as the constraints give"
 }
 puts "handoff: wrote the abstract, the netlist, the layout and the constraints of both modes to $out"
