@@ -53,6 +53,16 @@ set_propagated_clock [all_clocks]
 file delete $results/sdc_read.log
 write_timing_model -cell_name $design -library_name ${design}_$corner $out/${design}_$corner.lib
 puts "handoff: wrote $out/${design}_$corner.spef and $out/${design}_$corner.lib"
+
+# Report each clock's insertion delay, the mean arrival at the level's own
+# registers that the port budgets count from, with the port drivers
+unset ::env(SDC_NO_DRIVERS)
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    puts [format "handoff: %s insertion delay %.1f ps at the %s corner" $name [mean_clock_arrival $name] $corner]
+}
 if {$corner ne "slow"} {
     exit
 }
@@ -107,7 +117,6 @@ file copy -force [file rootname $source].gds $out/$design.gds
 # Write the constraints of each mode with the port drivers that sign-off
 # assumes. Each mode's file restates every constraint of the one before, so
 # reading them in turn leaves nothing of the earlier mode.
-unset ::env(SDC_NO_DRIVERS)
 proc count_bound {args} {
     incr ::bounds_given
 }
