@@ -56,3 +56,7 @@ fails = "bench:run/test=ring_reset"
 [[fault]]
 patch = "tests/cases/stop_ok_on_core_reset.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/stop_partial_decode.patch"
+fails = "bench:run/test=core_reset"

@@ -839,8 +839,21 @@ module cls_tb;
       fail($sformatf("reply to address %08h has status %0d", requests[id].addr, status));
     end
 
-    // Reset rule, before any model expectation
-    if (status == ST_NOT_READY) begin
+    // Check the address and reset rules before the model
+    // Expect BAD_ADDRESS for a request that the register map refuses even
+    // while the core is down, because the stop decodes the map ahead of the
+    // NOT_READY check.
+    if (!model.register_good(requests[id].op, requests[id].addr)) begin
+      if (status !== ST_BAD_ADDRESS) begin
+        fail($sformatf("reply %016h: status %0d to op %0d address %08h, which the register map refuses, expected BAD_ADDRESS%s",
+                       header, status, requests[id].op, requests[id].addr,
+                       core_down_at(requests[id].accept_time)
+                       ? " ahead of NOT_READY (taken while the core was in reset or initializing)" : ""));
+      end
+    end else if (status == ST_BAD_ADDRESS) begin
+      fail($sformatf("reply %016h: BAD_ADDRESS to op %0d address %08h, which the register map takes", header,
+                     requests[id].op, requests[id].addr));
+    end else if (status == ST_NOT_READY) begin
       if (!core_down_at(requests[id].accept_time) && !core_edge_near(requests[id].accept_time, $realtime)) begin
         fail($sformatf("NOT_READY to address %08h while the core was up", requests[id].addr));
       end
@@ -881,6 +894,7 @@ module cls_tb;
     end
     requests[id].done = 1;
     requests[id].status = status;
+    requests[id].reply_header = header;
     requests[id].reply_data = data;
     requests[id].reply_time = $realtime;
     open_requests--;
@@ -2505,6 +2519,283 @@ module cls_tb;
     pending_reset_writes(span);
   endtask
 
+  // BAD_ADDRESS ahead of NOT_READY
+
+  // Probe requests and their descriptions
+  logic [3:0] refused_op [$];
+  logic [31:0] refused_addr [$];
+  string refused_what [$];
+  logic [3:0] good_op [$];
+  logic [31:0] good_addr [$];
+  string good_what [$];
+
+  function automatic void refused_add(logic [3:0] op, logic [31:0] addr, string what);
+    refused_op.push_back(op);
+    refused_addr.push_back(addr);
+    refused_what.push_back(what);
+  endfunction
+
+  function automatic void good_add(logic [3:0] op, logic [31:0] addr, string what);
+    good_op.push_back(op);
+    good_addr.push_back(addr);
+    good_what.push_back(what);
+  endfunction
+
+  function automatic void precedence_probes();
+    refused_op.delete();
+    refused_addr.delete();
+    refused_what.delete();
+    good_op.delete();
+    good_addr.delete();
+    good_what.delete();
+
+    // List fields out of range
+    refused_add(OP_READ, 32'h1000_0008, "READ of a level-one key at node 1");
+    refused_add(OP_READ, 32'h0000_0002, "READ of region 0 offset 2");
+    refused_add(OP_WRITE, 32'h2000_143B, "WRITE of a level-three part at node address i2 = 7");
+    refused_add(OP_READ, 32'h3000_2000, "READ of a row part with offset bit 13 set");
+    refused_add(OP_READ, 32'h4000_1000, "READ of a counter with offset bits 13:12 not zero");
+    refused_add(OP_READ, key_address(0, 0, 0, 0, NODE_KEYS), "READ of key index F-1");
+    refused_add(OP_READ, 32'h1000_0040, "READ of a key with offset bits 7:6 not zero");
+    refused_add(OP_READ, key_address(0, 0, 1, FANOUT, 0), "READ of a level-two key at node F");
+    refused_add(OP_READ, 32'h2000_0004, "READ of a level-three part with offset bit 2 set");
+    refused_add(OP_READ, word_address(0, 0, FANOUT * 8, 0), "READ of a level-three part at node address i1 = 7");
+
+    // List opcodes that the register does not take
+    refused_add(OP_WRITE, 32'h0000_0000, "WRITE of ID");
+    refused_add(OP_READ_CLEAR, 32'h0000_0000, "READ_CLEAR of ID");
+    refused_add(OP_WRITE, STATUS_ADDRESS, "WRITE of STATUS");
+    refused_add(OP_READ_CLEAR, 32'h1000_1201, "READ_CLEAR of a key");
+    refused_add(OP_READ_CLEAR, 32'h2000_2449, "READ_CLEAR of a level-three part");
+    refused_add(OP_READ_CLEAR, 32'h3000_0606, "READ_CLEAR of a row part");
+    refused_add(OP_WRITE, 32'h4000_0404, "WRITE of a counter");
+
+    // List bad regions and address bits 27:14
+    refused_add(OP_READ, 32'h5000_0000, "READ of region 5");
+    refused_add(OP_READ, 32'hF000_0000, "READ of region 15");
+    refused_add(OP_READ, 32'h0000_4000, "READ with address bit 14 set");
+    refused_add(OP_READ, 32'h0800_0000, "READ with address bit 27 set");
+
+    // List unknown opcodes at addresses that READ takes
+    refused_add(4'd0, 32'h0000_0000, "opcode 0 to ID");
+    refused_add(4'd4, key_address(0, 0, 0, 0, 0), "opcode 4 to a key");
+    refused_add(4'd5, word_address(0, 0, 0, 0), "opcode 5 to a level-three part");
+    refused_add(4'd6, row_address(0, 0, 0), "opcode 6 to a row part");
+    refused_add(4'd7, counter_address(0, 0), "opcode 7 to a counter");
+
+    // List well-formed requests, several at the ends of their ranges
+    good_add(OP_READ, STATUS_ADDRESS, "READ of STATUS");
+    good_add(OP_READ, key_address(0, 0, 0, 0, 0), "READ of a level-one key");
+    good_add(OP_READ, 32'h0000_0000, "READ of ID");
+    good_add(OP_READ_CLEAR, STATUS_ADDRESS, "READ_CLEAR of STATUS");
+    good_add(OP_READ, key_address(3, 7, 1, FANOUT - 1, NODE_KEYS - 1), "READ of the last level-two key");
+    good_add(OP_READ, word_address(3, 7, (FANOUT - 1) * 8 + FANOUT - 1, 3), "READ of the last level-three part");
+    good_add(OP_READ, row_address(BANKS - 1, ROWS - 1, 1), "READ of the last row part");
+    good_add(OP_READ_CLEAR, counter_address(BANKS - 1, ROWS - 1), "READ_CLEAR of the last counter");
+    good_add(OP_READ, counter_address(4, 4), "READ of the counter of the refused WRITE");
+  endfunction
+
+  function automatic int refused_post(int index, int expect_kind = EXP_MODEL, logic [7:0] src = BENCH_STOP);
+    logic [63:0] data;
+    data = (refused_op[index] == OP_WRITE) ? 64'h0000_0000_5EED_0000 + 64'(index) : '0;
+    return ring_post(refused_op[index], refused_addr[index], data, expect_kind, src);
+  endfunction
+
+  // Check that every refused request got BAD_ADDRESS
+  function automatic bit refused_judge(string phase, int ids [$], int indexes [$]);
+    bit all_bad;
+    all_bad = 1;
+    foreach (ids[i]) begin
+      if (requests[ids[i]].status !== ST_BAD_ADDRESS) begin
+        all_bad = 0;
+        fail($sformatf("%s: %s (op %0d, address %08h) gives status %0d, reply header %016h, expected BAD_ADDRESS",
+                       phase, refused_what[indexes[i]], refused_op[indexes[i]], refused_addr[indexes[i]],
+                       requests[ids[i]].status, requests[ids[i]].reply_header));
+      end
+    end
+    return all_bad;
+  endfunction
+
+  // Reset hold and initialization rounds
+  localparam real PRECEDENCE_HOLD_NS = 2000.0;
+  localparam int PRECEDENCE_ROUNDS = 8;
+
+  // Send the probes in reset, during the initialization pass and after it
+  task automatic test_reset_precedence();
+    int example;
+    int ids [$];
+    int indexes [$];
+    int good_ids [$];
+    int remaining [$];
+    int left [$];
+    int witness;
+    int round;
+    int during;
+    int answered_bad;
+    real fall_time;
+    real rise_time;
+    real ready_time;
+    logic [63:0] example_flit;
+    precedence_probes();
+    note($sformatf("%0d requests that the register map refuses, %0d well-formed ones", refused_op.size(),
+                   good_op.size()));
+    lanes_drain();
+    ring_drain();
+
+    // Hold rst_n low with ring_rst_n high
+    @(negedge ring_clk);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    core_fall_time.push_back(fall_time);
+    core_ready_time.push_back(1.0e30);
+    repeat (10) @(negedge ring_clk);
+    note($sformatf("rst_n low since %0.3f ns, ring_rst_n high: requests from ring cycle 10 of the reset", fall_time));
+
+    // Send READ 0x10000008 from stop 0x42 with sequence 0, then the other probes
+    next_seq = 4'h0;
+    example = refused_post(0, EXP_MODEL, 8'h42);
+    example_flit = ring_header(STOP_ID, 8'h42, OP_READ, 4'h0, 8'h00, 32'h1000_0008);
+    if (example_flit !== 64'h0142_1000_1000_0008) begin
+      fail($sformatf("example request flit is %016h, the interface's example gives 0142100010000008", example_flit));
+    end
+    ids.delete();
+    indexes.delete();
+    ids.push_back(example);
+    indexes.push_back(0);
+    good_ids.delete();
+    good_ids.push_back(ring_post(good_op[0], good_addr[0], '0, EXP_NOT_READY));
+    for (int i = 1; i < refused_op.size(); i++) begin
+      ids.push_back(refused_post(i));
+      indexes.push_back(i);
+    end
+    for (int i = 1; i < good_op.size(); i++) begin
+      good_ids.push_back(ring_post(good_op[i], good_addr[i], '0, EXP_NOT_READY));
+    end
+    ring_drain();
+    if (!rst_n) begin
+      note($sformatf("%0d requests answered %0.3f ns after rst_n fell, with rst_n still low", ids.size() + good_ids.size(),
+                     $realtime - fall_time));
+    end
+
+    // Check the replies in reset
+    foreach (ids[i]) begin
+      if (!core_down_at(requests[ids[i]].accept_time)) begin
+        fail($sformatf("reset: %s taken at %0.3f ns, not while the core was in reset", refused_what[indexes[i]],
+                       requests[ids[i]].accept_time));
+      end
+    end
+    foreach (good_ids[i]) begin
+      if (requests[good_ids[i]].status !== ST_NOT_READY) begin
+        fail($sformatf("reset: %s (address %08h) gives status %0d, expected NOT_READY", good_what[i], good_addr[i],
+                       requests[good_ids[i]].status));
+      end
+    end
+    if (requests[example].reply_header !== 64'h4201_9002_1000_0008) begin
+      fail($sformatf("reset: reply to the example request %016h is %016h, expected 4201900210000008", example_flit,
+                     requests[example].reply_header));
+    end
+    if (refused_judge("reset", ids, indexes)) begin
+      note($sformatf("reset: reply header %016h to request %016h", requests[example].reply_header, example_flit));
+      note($sformatf("reset: %0d refused requests answered BAD_ADDRESS, %0d well-formed ones NOT_READY", ids.size(),
+                     good_ids.size()));
+    end
+
+    // Send the refused requests again during the initialization pass
+    // Count only a request that the stop took between the rise of rst_n and
+    // hdr_ready, and send the rest again after another core reset.
+    if ($realtime < fall_time + PRECEDENCE_HOLD_NS) begin
+      #(fall_time + PRECEDENCE_HOLD_NS - $realtime);
+    end
+    remaining.delete();
+    for (int i = 0; i < refused_op.size(); i++) begin
+      remaining.push_back(i);
+    end
+    round = 0;
+    while (remaining.size() > 0 && round < PRECEDENCE_ROUNDS) begin
+      // Reset the core again for the requests left
+      if (round > 0) begin
+        wait_core_up();
+        wait_status_ready();
+        @(negedge ring_clk);
+        rst_n = 1'b0;
+        core_fall_time.push_back($realtime);
+        core_ready_time.push_back(1.0e30);
+        #(reset_min_ns);
+      end
+
+      // Release rst_n and send them with a READ of STATUS behind
+      @(negedge ring_clk);
+      #(1.0);
+      rst_n = 1'b1;
+      rise_time = $realtime;
+      ids.delete();
+      indexes.delete();
+      foreach (remaining[i]) begin
+        ids.push_back(refused_post(remaining[i]));
+        indexes.push_back(remaining[i]);
+      end
+      witness = ring_post(OP_READ, STATUS_ADDRESS, '0, EXP_ANY);
+      ring_drain();
+
+      // Keep the requests that the pass did not reach
+      ready_time = core_ready_time[core_ready_time.size() - 1];
+      void'(refused_judge($sformatf("initialization round %0d", round), ids, indexes));
+      left.delete();
+      during = 0;
+      answered_bad = 0;
+      foreach (ids[i]) begin
+        answered_bad += int'(requests[ids[i]].status === ST_BAD_ADDRESS);
+        if (requests[ids[i]].accept_time >= rise_time && requests[ids[i]].accept_time < ready_time) begin
+          during++;
+        end else begin
+          left.push_back(indexes[i]);
+        end
+      end
+      if (requests[witness].accept_time < ready_time && requests[witness].status !== ST_NOT_READY) begin
+        fail($sformatf("initialization round %0d: READ of STATUS taken during the pass gives status %0d, expected NOT_READY",
+                       round, requests[witness].status));
+      end
+      note($sformatf({"initialization round %0d: %0d of %0d refused requests answered BAD_ADDRESS, %0d taken in the pass ",
+                      "(%0.3f ns from rst_n rising to hdr_ready), then READ of STATUS %s"},
+                     round, answered_bad, ids.size(), during,
+                     (ready_time < 1.0e29) ? ready_time - rise_time : $realtime - rise_time,
+                     (requests[witness].status == ST_NOT_READY) ? "NOT_READY" : "OK"));
+      remaining = left;
+      round++;
+    end
+    if (remaining.size() > 0) begin
+      fail($sformatf("initialization: %0d refused requests never taken during the pass in %0d rounds, first %s",
+                     remaining.size(), PRECEDENCE_ROUNDS, refused_what[remaining[0]]));
+    end
+
+    // Send every probe again after the pass
+    wait_core_up();
+    wait_status_ready();
+    ids.delete();
+    indexes.delete();
+    good_ids.delete();
+    for (int i = 0; i < refused_op.size(); i++) begin
+      ids.push_back(refused_post(i));
+      indexes.push_back(i);
+      if (i < good_op.size()) begin
+        good_ids.push_back(ring_post(good_op[i], good_addr[i], '0, EXP_MODEL));
+      end
+    end
+    ring_drain();
+
+    // Check the replies after the pass
+    foreach (good_ids[i]) begin
+      if (requests[good_ids[i]].status !== ST_OK) begin
+        fail($sformatf("after the pass: %s (address %08h) gives status %0d, expected OK", good_what[i], good_addr[i],
+                       requests[good_ids[i]].status));
+      end
+    end
+    if (refused_judge("after the pass", ids, indexes)) begin
+      note($sformatf("after the pass: %0d refused requests answered BAD_ADDRESS, %0d well-formed ones OK", ids.size(),
+                     good_ids.size()));
+    end
+  endtask
+
   // Core reset alone, in traffic and across ring transfers
   task automatic test_core_reset();
     int id;
@@ -2610,6 +2901,9 @@ module cls_tb;
     wait_cycles(300);
     lanes_drain();
     test_pending_resets();
+
+    // Check BAD_ADDRESS ahead of NOT_READY with the core up again
+    test_reset_precedence();
   endtask
 
   // Both resets at the minimum length from a busy start

@@ -527,6 +527,41 @@ package cls_tb_model_pkg;
       return header;
     endfunction
 
+    // Check a request against the register map, leaving the model as it is
+    function automatic bit register_good(logic [3:0] op, logic [31:0] addr);
+      logic [13:0] offset;
+      int node;
+      int key;
+      offset = addr[13:0];
+      if (addr[27:14] != '0) begin
+        return 0;
+      end
+      case (addr[31:28])
+        4'd0: begin
+          return (offset == 0 && op == OP_READ) || (offset == 1 && (op == OP_READ || op == OP_READ_CLEAR));
+        end
+        4'd1: begin
+          node = int'(offset[5:3]);
+          key = int'(offset[2:0]);
+          return (op == OP_READ || op == OP_WRITE) && offset[7:6] == 0 && key < NODE_KEYS
+                 && ((offset[8] == 0 && node == 0) || (offset[8] == 1 && node < FANOUT));
+        end
+        4'd2: begin
+          node = int'(offset[8:3]);
+          return (op == OP_READ || op == OP_WRITE) && offset[2] == 0 && node / 8 < FANOUT && node % 8 < FANOUT;
+        end
+        4'd3: begin
+          return (op == OP_READ || op == OP_WRITE) && offset[13] == 0;
+        end
+        4'd4: begin
+          return (op == OP_READ || op == OP_READ_CLEAR) && offset[13:12] == 0;
+        end
+        default: begin
+          return 0;
+        end
+      endcase
+    endfunction
+
     function automatic void request_model(ref request_t request);
       logic [31:0] addr;
       logic [3:0] region;
@@ -540,26 +575,19 @@ package cls_tb_model_pkg;
       int key;
       logic [31:0] mask;
       logic [255:0] word;
-      bit good;
       addr = request.addr;
       region = addr[31:28];
       offset = addr[13:0];
       request.exp_status = ST_BAD_ADDRESS;
       request.exp_data = '0;
       request.version = 0;
-      good = (addr[27:14] == '0);
-      if (!good) begin
+      if (!register_good(request.op, addr)) begin
         return;
       end
+      request.exp_status = ST_OK;
       case (region)
         4'd0: begin
-          if (offset == 0 && request.op == OP_READ) begin
-            request.exp_status = ST_OK;
-            request.exp_data = ID_VALUE;
-          end else if (offset == 1 && (request.op == OP_READ || request.op == OP_READ_CLEAR)) begin
-            request.exp_status = ST_OK;
-            request.exp_data = 64'd1;
-          end
+          request.exp_data = (offset == 0) ? ID_VALUE : 64'd1;
         end
         4'd1: begin
           lane = int'(offset[13:12]);
@@ -567,21 +595,17 @@ package cls_tb_model_pkg;
           node = int'(offset[5:3]);
           key = int'(offset[2:0]);
           mask = field_mask(field);
-          if ((request.op == OP_READ || request.op == OP_WRITE) && offset[7:6] == 0 && key < NODE_KEYS
-              && ((offset[8] == 0 && node == 0) || (offset[8] == 1 && node < FANOUT))) begin
-            request.exp_status = ST_OK;
-            if (offset[8] == 0) begin
-              if (request.op == OP_WRITE) begin
-                request.version = table_set(KIND_ONE, lane, field, key, 256'(request.data[31:0] & mask));
-              end else begin
-                request.exp_data = 64'(shadow_one[lane][field][key]);
-              end
+          if (offset[8] == 0) begin
+            if (request.op == OP_WRITE) begin
+              request.version = table_set(KIND_ONE, lane, field, key, 256'(request.data[31:0] & mask));
             end else begin
-              if (request.op == OP_WRITE) begin
-                request.version = table_set(KIND_TWO, lane, field, node * 8 + key, 256'(request.data[31:0] & mask));
-              end else begin
-                request.exp_data = 64'(shadow_two[lane][field][node][key]);
-              end
+              request.exp_data = 64'(shadow_one[lane][field][key]);
+            end
+          end else begin
+            if (request.op == OP_WRITE) begin
+              request.version = table_set(KIND_TWO, lane, field, node * 8 + key, 256'(request.data[31:0] & mask));
+            end else begin
+              request.exp_data = 64'(shadow_two[lane][field][node][key]);
             end
           end
         end
@@ -590,55 +614,45 @@ package cls_tb_model_pkg;
           field = int'(offset[11:9]);
           node = int'(offset[8:3]);
           part = int'(offset[1:0]);
-          if ((request.op == OP_READ || request.op == OP_WRITE) && offset[2] == 0 && node / 8 < FANOUT
-              && node % 8 < FANOUT) begin
-            request.exp_status = ST_OK;
-            if (request.op == OP_READ) begin
-              request.exp_data = shadow_word[lane][field][node][64 * part +: 64];
-            end else if (part < 3) begin
-              if (!word_stage_valid[lane] || word_stage_address[lane] != {3'(field), 6'(node)}) begin
-                word_stage_valid[lane] = 1;
-                word_stage_address[lane] = {3'(field), 6'(node)};
-                word_stage_have[lane] = '0;
-              end
-              word_stage_part[lane][part] = request.data;
-              word_stage_have[lane][part] = 1'b1;
-            end else if (word_stage_valid[lane] && word_stage_address[lane] == {3'(field), 6'(node)}
-                         && word_stage_have[lane] == 3'b111) begin
-              word = {request.data, word_stage_part[lane][2], word_stage_part[lane][1], word_stage_part[lane][0]};
-              request.version = table_set(KIND_WORD, lane, field, node, word);
-              word_stage_valid[lane] = 0;
-            end else begin
-              request.exp_status = ST_BAD_SEQUENCE;
+          if (request.op == OP_READ) begin
+            request.exp_data = shadow_word[lane][field][node][64 * part +: 64];
+          end else if (part < 3) begin
+            if (!word_stage_valid[lane] || word_stage_address[lane] != {3'(field), 6'(node)}) begin
+              word_stage_valid[lane] = 1;
+              word_stage_address[lane] = {3'(field), 6'(node)};
+              word_stage_have[lane] = '0;
             end
+            word_stage_part[lane][part] = request.data;
+            word_stage_have[lane][part] = 1'b1;
+          end else if (word_stage_valid[lane] && word_stage_address[lane] == {3'(field), 6'(node)}
+                       && word_stage_have[lane] == 3'b111) begin
+            word = {request.data, word_stage_part[lane][2], word_stage_part[lane][1], word_stage_part[lane][0]};
+            request.version = table_set(KIND_WORD, lane, field, node, word);
+            word_stage_valid[lane] = 0;
+          end else begin
+            request.exp_status = ST_BAD_SEQUENCE;
           end
         end
         4'd3: begin
           bank = int'(offset[12:9]);
           row = int'(offset[8:1]);
           part = int'(offset[0]);
-          if ((request.op == OP_READ || request.op == OP_WRITE) && offset[13] == 0) begin
-            request.exp_status = ST_OK;
-            if (request.op == OP_READ) begin
-              request.exp_data = shadow_row[bank][row][64 * part +: 64];
-            end else if (part == 0) begin
-              row_stage_valid[bank] = 1;
-              row_stage_row[bank] = 8'(row);
-              row_stage_part[bank] = request.data;
-            end else if (row_stage_valid[bank] && row_stage_row[bank] == 8'(row)) begin
-              request.version = table_set(KIND_ROW, bank, 0, row, 256'({request.data, row_stage_part[bank]}));
-              row_stage_valid[bank] = 0;
-            end else begin
-              request.exp_status = ST_BAD_SEQUENCE;
-            end
+          if (request.op == OP_READ) begin
+            request.exp_data = shadow_row[bank][row][64 * part +: 64];
+          end else if (part == 0) begin
+            row_stage_valid[bank] = 1;
+            row_stage_row[bank] = 8'(row);
+            row_stage_part[bank] = request.data;
+          end else if (row_stage_valid[bank] && row_stage_row[bank] == 8'(row)) begin
+            request.version = table_set(KIND_ROW, bank, 0, row, 256'({request.data, row_stage_part[bank]}));
+            row_stage_valid[bank] = 0;
+          end else begin
+            request.exp_status = ST_BAD_SEQUENCE;
           end
         end
         4'd4: begin
-          if ((request.op == OP_READ || request.op == OP_READ_CLEAR) && offset[13:12] == 0) begin
-            request.exp_status = ST_OK;
-            request.is_counter = 1;
-            request.code = int'(offset[11:8]) * ROWS + int'(offset[7:0]);
-          end
+          request.is_counter = 1;
+          request.code = int'(offset[11:8]) * ROWS + int'(offset[7:0]);
         end
         default: begin
         end

@@ -155,6 +155,7 @@ package cls_tb_pkg;
     longint accept_cycle;
     bit done;
     logic [7:0] status;
+    logic [63:0] reply_header;
     logic [63:0] reply_data;
     real reply_time;
   } request_t;

@@ -63,6 +63,11 @@ patch = "tests/cases/stop_ok_on_core_reset.patch"
 build = "make respin-rtl"
 fails = "bench:run/test=core_reset,revision=1"
 
+[[fault]]
+patch = "tests/cases/stop_partial_decode.patch"
+build = "make respin-rtl"
+fails = "bench:run/test=core_reset,revision=1"
+
 # Revision 1 is a metal-only change of the routed base. The netlist and
 # its logic are left out, because the change rewires spare cells and moves
 # the loads of the nets that it taps onto the spares' outputs, and the
