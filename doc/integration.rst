@@ -9,7 +9,7 @@ to its pins on the south and west edges. The ports, registers and message
 formats are given in the interface specification. This guide gives what you
 need on top of that to place, supply and time the block in your chip.
 
-The figures below come from the layout of commit dc2f15d unless a table
+The figures below come from the layout of commit cad2c55 unless a table
 names another run. That layout is not signed off (see the README, section
 Status). The figures change whenever the layout is redone, so each table
 names the run that it comes from.
@@ -31,72 +31,54 @@ between them. In shift mode both pins carry the tester's shift clock and
 
 The clock trees clock the block's registers later than the clock pins by
 their insertion delay. The port budgets count from the mean arrival at the
-registers, so this delay is the figure that you match. The table gives the
-mean arrival at the top's own registers from flat timing of the top of
-commit 940c945 and the lane of 7d44364 (``make flat``), which reads the
-midpoint of the early and late arrivals with the 5% derates. The lanes'
-registers are clocked 16.5 ps after it at the slow corner and 18.6 ps at
-the fast corner. The typical
-corner and ``ring_clk`` were not timed on this layout, and their figures
-come from the top's whole sign-off run at commit 96229da, where ``clk`` was
-clocked from the west edge.
+top's own registers, so this delay is the figure that you match. The
+interface specification gives it for both clocks at every corner (section
+Port timing), measured on the layout that ships, the top of commit cad2c55
+on the lane of the same commit. Every figure in this guide comes from that
+layout unless a table names another run.
 
-============ ============ ============ ============
-Clock        Slow corner  Typical      Fast corner
-============ ============ ============ ============
-``clk``      527 ps       518 ps       344 ps
-                          (96229da)
-``ring_clk`` 118 ps       89 ps        72 ps
-             (96229da)    (96229da)    (96229da)
-============ ============ ============ ============
-
-The arrivals spread as follows, from the same flat timing. The bank
+The arrivals spread as follows, from flat timing of that layout (``make
+flat``), which reads the mean of the late arrivals with the 5% derate, so
+each lies about 5% above the midpoints of the specification. The bank
 memories have typical views only, and at the slow and fast corners they are
 timed from those with twice the derate, so their figures are estimates.
 
 ======================= ==================== ====================
 Clock pins of ``clk``   Slow corner          Fast corner
 ======================= ==================== ====================
-Top registers           585.2 ps             373.5 ps
-Bank memories           598.3 ps, estimate   382.1 ps, estimate
-Lane clock pins         328.0 ps             217.5 ps
-Lane registers          592.1 ps             383.4 ps
+Top registers           535.8 ps             337.4 ps
+Bank memories           552.5 ps, estimate   347.5 ps, estimate
+Lane clock pins         320.4 ps             213.7 ps
+Lane registers          552.9 ps             359.0 ps
 ======================= ==================== ====================
 
-The lanes' clock pins are reached about 257 ps before the top's registers
-at the slow corner, because each lane's own tree adds that much again. The lane's timing views
-give its tree from the clock pin, here at a 40 ps transition on the pin and
-a rising edge (views of commit e0f7dfb).
+The lanes' clock pins are reached about 215 ps before the top's registers
+at the slow corner, because each lane's own tree adds that much again. The
+lane's own tree delays its registers behind its clock pin by 249.7 ps at the
+slow corner, 186.5 ps at the typical and 152.3 ps at the fast corner (mean
+arrival, hand-off sessions of the same layout).
 
-============ ================ ================
-Corner       Shortest path    Longest path
-============ ================ ================
-Slow         198 ps           262 ps
-Typical      154 ps           200 ps
-Fast         129 ps           165 ps
-============ ================ ================
-
-At the slow corner the stage reports of the build of commit 940c945 (the
-top of 940c945 on the lane of 7d44364) give the latest and the earliest sink
-of the pair of sinks that sets the skew (``build/cls_top/cts_skew.txt`` and
-``eco_skew.txt``).
+At the slow corner the stage reports of the same build give the latest and
+the earliest sink of the pair of sinks that sets the skew
+(``build/cls_top/cts_skew.txt`` and ``eco_skew.txt``).
 
 ====================== ================================ =================================
 Stage                  ``clk``, latest and earliest     ``ring_clk``, latest and earliest
 ====================== ================================ =================================
-After the clock tree   556.6 ps, a response stage of    123.6 ps, the ring stop's input
-                       lane 2, and 271.2 ps at          register, and 75.4 ps at a clock
+After the clock tree   545.1 ps, a response stage of    118.4 ps at the ring stop's state
+                       lane 2, and 252.0 ps at          register and 75.7 ps at a clock
                        ``u_lane2/clk``                  gate
-After routed repair    540.0 ps, a response stage of    115.7 ps at the ring stop's state
-                       lane 3, and 236.2 ps at          register and 69.3 ps at a clock
-                       ``u_lane3/clk``                  gate
+After routed repair    567.3 ps, a link register of     110.7 ps at the ring stop's address
+                       the configuration chain, and     register and 70.8 ps at a clock
+                       263.8 ps at ``u_lane1/clk``      gate
 ====================== ================================ =================================
 
 Port timing
 -----------
 
 Every link port is timed against its clock's reference edge, which is the
-mean arrival above, not against the clock pin. An input may change from the
+mean arrival that the interface specification gives, not against the clock
+pin. An input may change from the
 reference edge on and must be valid by its input budget after it. An output
 holds its value until the reference edge and is valid by its output budget
 before the next one. The budgets below are those of the constraints and of
@@ -183,8 +165,8 @@ explains in section Power and layers.
 ============================= ====== ============== ================================
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
-Lane, from its M6 straps      1%     0.63% (4.4 mV) Lane's whole sign-off, 3777a43
-Top, from the M7 straps       2%     1.13% (7.9 mV) Top's sign-off ir group, 3777a43
+Lane, from its M6 straps      1%     0.63% (4.4 mV) Lane's whole sign-off, 05c48a3
+Top, from the M7 straps       2%     1.13% (7.9 mV) Top's whole sign-off, 05c48a3
 ============================= ====== ============== ================================
 
 Pins
@@ -252,10 +234,15 @@ mean, and at another corner it can lie a little off that corner's mean. The
 GDS holds no layout for the 32 bank memories and the lanes' 32 node
 memories, which the kit gives as abstracts only.
 
-Both revisions of both levels took about six minutes on two threads, on the
-lane of commit 7d44364, the top of 940c945 and their revision 1, at commit
-0e14bab. Until the respin is built, you run ``make handoff HANDOFF_BASE_ONLY=1``, otherwise the target
-fails on the missing revision.
+Each mode's constraints hold exactly what the constraints file gives for
+that mode, and the session fails if a written file holds a maximum delay
+that the file does not, such as the setup reserves that the layout keeps
+for the metal-only change. Each corner's session also prints the insertion
+delay of every clock into its log, which is where the table of the interface
+specification comes from. Both revisions of both levels took 331 s of
+sessions on four threads, on the layouts of commit cad2c55 and their
+revision 1. Until the respin is built, you run ``make handoff
+HANDOFF_BASE_ONLY=1``, otherwise the target fails on the missing revision.
 
 Revisions
 ---------

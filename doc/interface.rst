@@ -128,22 +128,21 @@ Ports                                      Clock        Input budget Output budg
 ========================================== ============ ============ =============
 
 The clock trees delay the reference edges behind the clock pins by the
-insertion delays below, the mean arrival at the top's registers as the
-midpoint of the early and late arrivals with 5% derates. Those of ``clk`` at
-the slow and fast corners come from flat timing of the routed top of
-commit 940c945 and the lane of 7d44364, where ``clk`` enters on the south
-edge. The others come from
-the routed top of commit 6c3768c, with ``clk`` on the west edge, and were
-not measured again.
-Clock the registers that face these links with the same insertion delay, to
-within your own skew budget, or shift the budgets by the difference. The
-resets are asynchronous and need no timing against either clock.
+insertion delays below. Each is the mean arrival of the clock at the top's
+own registers, midway between the early and late arrivals with 5% derates
+and with the port drivers of the constraints. Every corner was timed in a
+session of its own on the routed top of commit cad2c55 with the lanes'
+timing views (``make handoff``), and revision 1 gives the same figures.
+Clock the registers that face these links with the same insertion
+delay, to within your own skew budget, or shift the budgets by the
+difference. The resets are asynchronous and need no timing against either
+clock.
 
 ============ ================ ================ ================
 Clock        Slow corner      Typical corner   Fast corner
 ============ ================ ================ ================
-``clk``      527 ps           465 ps (6c3768c) 344 ps
-``ring_clk`` 121 ps           90 ps            73 ps
+``clk``      492.5 ps         374.1 ps         307.4 ps
+``ring_clk`` 100.4 ps         74.6 ps          60.7 ps
 ============ ================ ================ ================
 
 Latency and rate

@@ -72,17 +72,20 @@ sink of the top's tree, with its own tree of about 260 ps behind it at the
 slow corner, and the top's tree balances the lanes' registers with its own.
 
 =============================== =============== ===============
-Mean clock arrival              Slow corner     Fast corner
+Mean late clock arrival         Slow corner     Fast corner
 =============================== =============== ===============
-Top registers                   527 ps          344 ps
-Lane clock pins                 311 ps          217 ps
-Lane registers                  544 ps          363 ps
+Top registers                   535.8 ps        337.4 ps
+Lane clock pins                 320.4 ps        213.7 ps
+Lane registers                  552.9 ps        359.0 ps
 =============================== =============== ===============
 
-The figures come from flat timing (``make flat``) of the routed top of
-commit 940c945 and the lane of 7d44364 (585, 328 and 592 ps at the slow
-corner on 8303480 with the lane of 539f176, 507, 294 and 518 ps on
-dc2f15d). The lanes' registers set this depth: the tree builder
+The figures come from flat timing (``make flat``) of the routed top and
+lane of commit cad2c55, which reads the late arrivals with the 5% derate
+(527, 311 and 544 ps at the slow corner on the top of 940c945, 585, 328
+and 592 ps on 8303480 with the lane of 539f176, 507, 294 and 518 ps on
+dc2f15d). The insertion delays that the port budgets count from, midway
+between the early and late arrivals, are given in the interface
+specification, section Port timing. The lanes' registers set this depth: the tree builder
 reaches the lanes' clock pins through 8 levels of buffers, at about 300 ps
 in its own estimate, and then balances the top's registers, through up to 17
 levels, with the lanes' registers behind their own tree of about 264 ps. A
