@@ -351,3 +351,23 @@ column.
      - 0 (router); sign-off DRC passes
      - 130,365
      - respin_eco
+   * - cls_lane
+     - cad2c55 (netlist and layout identical to 7d44364)
+     - GDS, whole sign-off at 05c48a3 (SIGNOFF PASS)
+     - -30.1 (sign-off +3.7)
+     - -2,677
+     - +6.9 (sign-off +6.8)
+     - not read
+     - 0
+     - 50,338
+     - ring_stop_decode
+   * - cls_top
+     - cad2c55 (lane of the same commit)
+     - GDS, whole sign-off at 05c48a3 (SIGNOFF FAIL, electrical; slack open)
+     - -57.9 (sign-off -46.3, 150 endpoints; result outputs -2.9, 4 endpoints)
+     - -28,773 (sign-off -1,273)
+     - +1.3 (sign-off -0.5)
+     - not read
+     - 0 (router); sign-off DRC passes
+     - 131,064
+     - ring_stop_decode
