@@ -371,3 +371,23 @@ column.
      - 0 (router); sign-off DRC passes
      - 131,064
      - ring_stop_decode
+   * - cls_lane, revision 1
+     - cad2c55, metal-only stage unchanged
+     - GDS, whole sign-off at 05c48a3 (SIGNOFF PASS)
+     - +45.5 on the new paths (sign-off +4.0)
+     - not read
+     - sign-off +4.2
+     - not read
+     - 0
+     - 50,338
+     - respin_eco
+   * - cls_top, revision 1
+     - cad2c55, metal-only stage unchanged
+     - GDS, sign-off at 05c48a3 stopped after 21 groups (electrical fails, slack open)
+     - +51.1 on the new paths (sign-off -53.2, 150 endpoints)
+     - not read (sign-off -1,289)
+     - sign-off -65.6 at the tap flops
+     - not read
+     - 0 (router); sign-off DRC not reached
+     - 131,064
+     - respin_eco
