@@ -156,3 +156,11 @@ Not run or not closed
   respin steps, the lane's first) are EQUIVALENT.
 - Mutant survivors at the top: 20, 24, 25 and 34 of all, 105 of control
   (sign-off's mutants group, 26 of 30 and 19 of 20 caught).
+- Weaknesses of the new bench check: its decode of the register map
+  follows the table as the stop's does, so a misreading shared by both
+  would pass; the refused requests are a fixed list of 26 with no lane or
+  field varied; only one of the two initialization rounds lands its STATUS
+  read inside the pass; and the effects of refused WRITEs are read back only
+  for the counter, not for the staging buffers.
+- The top's revision 1 whole run at 05c48a3 did not end (run record
+  Metal-only respin on the routed bases).
