@@ -10,11 +10,12 @@ change. The lane's base is identical to that of 7d44364, so its respin is
 too. The sign-off runs were made at 05c48a3 with ``--record``. The lane's
 first whole run, started on four cores beside the base top's, was stopped
 by the machine's memory limit after its IR group when the top's revision 1
-run had started beside it, and was made again alone. The top's revision 1
-run was stopped after 21 groups, since without a finished lane run its
-levels group cannot pass and its power counts no lane. Its DRC, mutants,
-IR, routing, clocks, SDC, faults and levels groups did not run at this
-commit.
+run had started beside it, and was made again alone. The top's first
+revision 1 run was stopped after 21 groups, since without a finished lane
+run its levels group cannot pass and its power counts no lane, and was made
+again at 58c2d01, alone on 10 cores, after the lane's. The later commits
+change only documents, records and the pending list, so the sign-off inputs
+are those of 05c48a3.
 
 ================================ ============== ==============
 Item                             cls_lane       cls_top
@@ -25,11 +26,11 @@ Frozen check (frozen group)      PASS           PASS
 Base-layer XOR                   no layer       no layer
                                  differs        differs
 Scan flush of the respin         8 chains pass  9 chains pass
-Sign-off                         SIGNOFF PASS   stopped after
-                                 (29 groups)    21 groups,
+Sign-off                         SIGNOFF PASS   SIGNOFF OPEN
+                                 (29 groups)    (29 groups;
+                                                slack and
                                                 electrical
-                                                fails, slack
-                                                open
+                                                open)
 ================================ ============== ==============
 
 The lane's second run took 29 minutes alone on 14 cores: setup +4.0 ps,
@@ -37,15 +38,21 @@ hold +4.2 ps, IR 0.63% (4.4 mV) at 71.6 mW, mutants 29 of 30 and 18 of 20
 caught, the bench at revision 1 832 M/s and 16 cycles, equiv and rtl
 passed against the patched RTL, DRC, LVS and frozen passed.
 
-The top's taps now sit on spares ``spare_436_9``, ``spare_438_9``,
-``spare_442_9`` and ``spare_127_9`` (lanes 0 to 3) and the sticky flop on
-``spare_140_9``. Sign-off reads the same window as on 940c945: the taps keep
-setup (+95.3, +94.6, +83.3 and +56.7 ps at the slow corner) and miss hold
-(-62.2, -65.6, -49.0 and -25.5 ps at the slow corner, -45.1, -46.8, -42.3
-and -32.5 ps at the fast one). The ``ready`` inputs miss setup by up to
-53.2 ps, 150 endpoints miss in all (the band responses of the base among
-them), the result outputs by up to 3.1 ps, and the electrical group fails
-on the base's three slew pins. The project's two-step equivalence passes
+The top's whole run took 86 minutes and ends SIGNOFF OPEN with 29 groups
+passed and the slack and electrical groups open on their listed rows. DRC
+(516 sampled windows), LVS, frozen, IR (1.13%, 7.9 mV at 543 mW), routing,
+clocks, SDC, faults (3 of 3), levels and gatesim pass, and mutants 27 of 30
+and 19 of 20 are caught (survivors 13, 24, 25 and 105). The taps sit on
+spares ``spare_436_9``, ``spare_438_9``, ``spare_442_9`` and
+``spare_127_9`` (lanes 0 to 3) and the sticky flop on ``spare_140_9``.
+Sign-off reads the same window as on 940c945: the taps keep setup (+95.3,
++94.6, +83.3 and +56.7 ps at the slow corner) and miss hold (-62.2, -65.6,
+-49.0 and -25.5 ps at the slow corner, -45.1, -46.8, -42.3 and -32.5 ps at
+the fast one), and lane 0's ``ready`` input misses hold by 0.2 ps at the
+fast corner. The ``ready`` inputs miss setup by up to 53.2 ps, 150
+endpoints miss in all (-1.289 ns; the band responses of the base among
+them), the result outputs by up to 3.1 ps, and the electrical group reads
+the base's three slew pins (354.1 and 347.7 ps against 320). The project's two-step equivalence passes
 its first step at the lane and both steps at the top, and the lane's second
 step ends undecided after 513 s, as before.
 

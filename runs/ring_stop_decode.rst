@@ -162,5 +162,7 @@ Not run or not closed
   field varied; only one of the two initialization rounds lands its STATUS
   read inside the pass; and the effects of refused WRITEs are read back only
   for the counter, not for the staging buffers.
-- The top's revision 1 whole run at 05c48a3 did not end (run record
-  Metal-only respin on the routed bases).
+- The top's revision 1 whole run at 05c48a3 did not end. It was made
+  again at 58c2d01 on the same inputs and ends SIGNOFF OPEN, with slack
+  and electrical open on their listed rows (run record Metal-only respin
+  on the routed bases).

@@ -383,11 +383,31 @@ column.
      - respin_eco
    * - cls_top, revision 1
      - cad2c55, metal-only stage unchanged
-     - GDS, sign-off at 05c48a3 stopped after 21 groups (electrical fails, slack open)
+     - GDS, whole sign-off at 58c2d01 (SIGNOFF OPEN, slack and electrical)
      - +51.1 on the new paths (sign-off -53.2, 150 endpoints)
      - not read (sign-off -1,289)
      - sign-off -65.6 at the tap flops
      - not read
-     - 0 (router); sign-off DRC not reached
+     - 0 (router); sign-off DRC passes
      - 131,064
      - respin_eco
+   * - cls_top, trial
+     - 58c2d01 (top of cad2c55), from its routed repair, repeaters on the loads over 288 ps in two rounds; not kept
+     - routed repair trial
+     - -63.9
+     - not read
+     - +1.5
+     - not read
+     - 0 (router); 25 loads over the slew limit
+     - not read
+     - routed_eco_trials
+   * - cls_top, trial
+     - 58c2d01 (top of cad2c55), from its routed repair, two further sizing rounds; not kept
+     - routed repair trial, stopped in the second round
+     - -56.0 after the first round
+     - not read
+     - +1.7 after the first round
+     - not read
+     - 2,776 nets with router violations in the second round
+     - not read
+     - routed_eco_trials
