@@ -86,6 +86,26 @@ to twice more on the copy, each round on the routes of the one before.
   after 1,319 s, then 2,238 and 2,776, and the step stopped on it, as the
   stage does.
 
+Probe: faster drivers
+---------------------
+
+A flavor swap keeps a cell's outline and pins, so it needs no new route.
+``eco/trials/slew_flavor_probe.tcl`` swapped the AO32x2 and the BUFx6f to
+SLVT in memory, on the top's final database read with the SS extraction of
+the sign-off run of 05c48a3, and read the loads again:
+
+===================== ============= =============
+Load                  Before (ps)   SLVT drivers
+===================== ============= =============
+``rebuffer82162/A``   354.4         323.1
+``_149228_/B1``       348.1         316.3
+``_137154_/B2``       310.5         275.2
+``rebuffer41504/A``   322.5         315.0
+===================== ============= =============
+
+Setup through the AO32x2 went from +23.3 to +47.1 ps. One load stays over
+the limit, so no swap was built into the flow.
+
 What follows
 ------------
 
