@@ -168,6 +168,15 @@ set hold_trim_guard 3
 set sizing_setup_margin 10
 set sizing_load_limit 8
 
+# Sign-off of the top of cad2c55 read three loads of two nets over the
+# 320 ps slew limit, up to 354 ps, after the routed repair's last routes
+# had taken both nets round about (212 um for loads 110 um apart); the flow's
+# own extraction read them at up to 377 ps and the repair counted none. The
+# two nets routed again alone met the limit. Nets with a load that the
+# extraction reads over 304 ps, 5% inside the limit, are routed again.
+set slew_reroute_limit 304
+set slew_reroute_load_floor 10
+
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }

@@ -43,6 +43,19 @@ if {$violations} {
             extract_routed_wires $results/10_eco.spef
         }
     }
+
+    # Route again, alone, the nets with a load that the extraction reads over
+    # the level's slew limit, in two rounds at most
+    if {[info exists slew_reroute_limit]} {
+        for {set round 1} {$round <= 2} {incr round} {
+            set nets [late_slew_nets $slew_reroute_limit $slew_reroute_load_floor]
+            puts "slew: round $round routes [llength $nets] nets again"
+            if {![llength $nets]} break
+            global_route -start_incremental
+            reroute_nets $nets $results/eco_slew_drc.rpt
+            extract_routed_wires $results/10_eco.spef
+        }
+    }
 }
 
 # Report

@@ -235,3 +235,22 @@ proc legalize_changed {names} {
     }
     return $nets
 }
+
+# Nets with a load whose slew at the slow corner is over a limit, among the
+# nets over a load, since a net with little capacitance cannot break it
+proc late_slew_nets {limit load_floor} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [get_nets *] {
+        set load [get_property $net capacitance]
+        if {$load eq "" || $load < $load_floor} continue
+        foreach pin [get_pins -of_objects $net] {
+            if {[get_property $pin direction] ne "output" && [get_property $pin slew_max] > $limit} {
+                lappend nets [$block findNet [get_full_name $net]]
+                puts "slew: [get_full_name $net], [format %.1f [get_property $pin slew_max]] ps at [get_full_name $pin]"
+                break
+            }
+        }
+    }
+    return $nets
+}

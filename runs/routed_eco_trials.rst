@@ -3,18 +3,19 @@ Routed ECO trials on the top of cad2c55
 
 The top's whole sign-off run at 05c48a3 (run record Register map decode in
 the ring stop) failed the electrical group on three loads of two long nets
-over the 320 ps slew limit, and read setup at -31.3 ps on 144 band responses
-across the band's longest hops. Both had passed on the top of 940c945. This
-record covers two routed ECOs tried on the layout of cad2c55, the first
-attempt at either miss. Neither was kept, and the flow and the layout are
-unchanged. Both trials ran at commit 58c2d01, one after the other, beside
-the revision 1 top's sign-off run, from a copy of the top's routed repair
-database (``10_eco``) and its extraction in ``build/trials/cls_top``, with
-the layout tool at four threads. Their script and the patch that the first
-needs are kept in ``eco/trials/``; the script joins the two that ran, with
-the scratch folder's path and the printed labels changed. Slack and slew
-below are the flow's own, at the slow corner on its own extraction, unless
-named as sign-off's.
+over the 320 ps slew limit, and read setup at -31.3 ps on 144 band
+responses across the band's longest hops. Both had passed on the top of
+940c945. This record covers three routed ECOs tried on the layout of
+cad2c55, the first attempts at either miss. The third, for the slew, went
+into the flow; the other two were not kept. The trials ran at commit
+58c2d01, one after the other, beside whole sign-off runs, from a copy of
+the top's routed repair database (``10_eco``) and its extraction in
+``build/trials/cls_top``, with the layout tool at four threads. Their
+script, ``eco/trials/routed_trials.tcl``, and the patch that the first
+needs are kept in ``eco/trials/``; the script joins the three that ran,
+with the scratch folder's path and the printed labels changed. Slack and
+slew below are the flow's own, at the slow corner on its own extraction,
+unless named as sign-off's.
 
 The slew misses
 ---------------
@@ -106,12 +107,29 @@ Load                  Before (ps)   SLVT drivers
 Setup through the AO32x2 went from +23.3 to +47.1 ps. One load stays over
 the limit, so no swap was built into the flow.
 
+Trial 3: the two nets routed again alone
+----------------------------------------
+
+The AO32x2's net ran 212 um for loads 110 um apart. ``TRIAL=reroute``
+destroyed the wires of the two nets alone and routed them again, with no
+cell changed. The router closed in one pass (14.7 s) and the stage's
+extraction then read no load over the limit, against four before; worst
+setup -57.9 ps and hold +1.3 ps, as before.
+
+The routed repair stage now ends with that step, for the levels that set a
+limit for it (``slew_reroute_limit``, 304 ps at the top, 5% inside the
+limit, since the flow's extraction reads these loads about 6% over
+sign-off's): nets with a load over it are routed again alone, in two
+rounds at most. The layout of that commit is recorded in the README and in
+``runs/runs.rst``.
+
 What follows
 ------------
 
-Both ECOs work in the strip, where global routing of this top asks for more
-than detailed routing can fill (``band_congestion`` in ``signoff/pending``).
-Each incremental route there moves other nets onto detours, so a routed ECO
-large enough to reach the band's 144 misses breaks the routing, and a small
-one moves the slew misses to other nets. The next attempt belongs at
-placement, with the strip's demand, and was not made.
+Trials 1 and 2 work in the strip, where global routing of this top asks for
+more than detailed routing can fill (``band_congestion`` in
+``signoff/pending``). Each incremental route there moves other nets onto
+detours, so a routed ECO large enough to reach the band's 144 misses breaks
+the routing, and repeaters move the slew misses to other nets. The next
+attempt at the band hops belongs at placement, with the strip's demand, and
+was not made.

@@ -9,6 +9,8 @@
 #   sizing  the routed repair stage's sizing step, up to twice more, each
 #           round on the routes of the one before, with the slack of one of
 #           the band's longest response hops after each round
+#   reroute the two nets of the top of cad2c55 whose loads sign-off reads
+#           over the slew limit, routed again with nothing else changed
 # Run from the repository's root with the layout tool (tools/README.rst),
 # with DESIGN_NAME=cls_top and NUM_CORES=4. Nothing in build/cls_top is
 # written.
@@ -54,8 +56,16 @@ switch $::env(TRIAL) {
             report_worst_slack -min
         }
     }
+    reroute {
+        report_check_types -max_slew -violators
+        set block [ord::get_db_block]
+        global_route -start_incremental
+        reroute_nets [list [$block findNet _066970_] [$block findNet net41503]] $results/eco_reroute_drc.rpt
+        extract_routed_wires $results/10_eco_trial.spef
+        report_check_types -max_slew -violators
+    }
     default {
-        puts "trial: TRIAL must be slew or sizing"
+        puts "trial: TRIAL must be slew, sizing or reroute"
         exit 1
     }
 }
