@@ -9,8 +9,8 @@ to its pins on the south and west edges. The ports, registers and message
 formats are given in the interface specification. This guide gives what you
 need on top of that to place, supply and time the block in your chip.
 
-The figures below come from the layout of commit cad2c55 unless a table
-names another run. That layout is not signed off (see the README, section
+The figures below come from the lane of commit cad2c55 and the top of
+commit ae3f3ea unless a table names another run. That layout is not signed off (see the README, section
 Status). The figures change whenever the layout is redone, so each table
 names the run that it comes from.
 
@@ -33,8 +33,8 @@ The clock trees clock the block's registers later than the clock pins by
 their insertion delay. The port budgets count from the mean arrival at the
 top's own registers, so this delay is the figure that you match. The
 interface specification gives it for both clocks at every corner (section
-Port timing), measured on the layout that ships, the top of commit cad2c55
-on the lane of the same commit. Every figure in this guide comes from that
+Port timing), measured on the layout that ships, the top of commit ae3f3ea
+on the lane of commit cad2c55. Every figure in this guide comes from that
 layout unless a table names another run.
 
 The arrivals spread as follows, from flat timing of that layout (``make
@@ -240,7 +240,7 @@ that the file does not, such as the setup reserves that the layout keeps
 for the metal-only change. Each corner's session also prints the insertion
 delay of every clock into its log, which is where the table of the interface
 specification comes from. Both revisions of both levels took 331 s of
-sessions on four threads, on the layouts of commit cad2c55 and their
+sessions on four threads at commit ae3f3ea, on those layouts and their
 revision 1. Until the respin is built, you run ``make handoff
 HANDOFF_BASE_ONLY=1``, otherwise the target fails on the missing revision.
 

@@ -79,8 +79,9 @@ Lane clock pins                 320.4 ps        213.7 ps
 Lane registers                  552.9 ps        359.0 ps
 =============================== =============== ===============
 
-The figures come from flat timing (``make flat``) of the routed top and
-lane of commit cad2c55, which reads the late arrivals with the 5% derate
+The figures come from flat timing (``make flat``) of the routed top of
+commit ae3f3ea and lane of commit cad2c55, which reads the late arrivals
+with the 5% derate
 (527, 311 and 544 ps at the slow corner on the top of 940c945, 585, 328
 and 592 ps on 8303480 with the lane of 539f176, 507, 294 and 518 ps on
 dc2f15d). The insertion delays that the port budgets count from, midway

@@ -120,8 +120,39 @@ The routed repair stage now ends with that step, for the levels that set a
 limit for it (``slew_reroute_limit``, 304 ps at the top, 5% inside the
 limit, since the flow's extraction reads these loads about 6% over
 sign-off's): nets with a load over it are routed again alone, in two
-rounds at most. The layout of that commit is recorded in the README and in
-``runs/runs.rst``.
+rounds at most.
+
+The top of ae3f3ea
+------------------
+
+The top rebuilt from its routed database at commit ae3f3ea, with the lane
+of cad2c55 unchanged (its stages, rerun, gave byte-identical DEF, netlists
+and GDS). The routed repair ran as before up to the new step, whose first
+round routed six nets again (loads at 304.2 to 377.4 ps) with no router
+violation, and whose second found none over the limit. The final stage's
+flavor swaps changed 1,296 cells against 1,295 before.
+
+============================== ================= =================
+Figure                         Top of cad2c55    Top of ae3f3ea
+============================== ================= =================
+Routed repair setup / hold     -57.94 / +1.33    -57.95 / +1.32
+Sign-off verdict               FAIL (electrical) OPEN (slack)
+Slew over the limit            3 loads, 354.4    none
+Setup, ``ready`` inputs        -46.3 ps          -44.8 ps
+Setup, band responses          -31.3 ps, 144     -31.0 ps, 143
+Setup endpoints, total         150, -1.273 ns    149, -1.311 ns
+Result outputs                 -2.9 ps, 4        -4.4 ps, 16
+Hold, fast corner              -0.5 ps           -0.5 ps
+Flat setup / hold              -55.5 / +5.0 ps   -54.1 / +5.0 ps
+============================== ================= =================
+
+The sign-off runs are the whole runs at 05c48a3 and ae3f3ea (74 minutes
+alone on 12 cores). The flat figures come from ``make flat`` on each.
+Every other group of the new run passes: DRC (516 sampled windows), LVS,
+IR (1.13%, 7.9 mV at 544 mW), faults, gatesim and mutants (26 of 30 and 19
+of 20, the same survivors). The base-layer XOR of the new respin is empty,
+the scan flush passes on both netlists, and the project's equivalence
+checks of the final netlist and of both respin steps are EQUIVALENT.
 
 What follows
 ------------

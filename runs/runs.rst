@@ -411,3 +411,13 @@ column.
      - 2,776 nets with router violations in the second round
      - not read
      - routed_eco_trials
+   * - cls_top
+     - ae3f3ea (RTL of cad2c55, its lane); the routed repair routes 6 nets with loads over 304 ps again
+     - GDS, whole sign-off at ae3f3ea (SIGNOFF OPEN, slack only)
+     - -57.95 (sign-off -44.8, 149 endpoints; result outputs -4.4, 16 endpoints)
+     - -28,791 (sign-off -1,311)
+     - +1.3 (sign-off -0.5)
+     - not read
+     - 0 (router); sign-off DRC passes
+     - 131,064
+     - routed_eco_trials

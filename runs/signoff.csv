@@ -34,14 +34,14 @@ cls_top,core_area_um2,252671
 cls_top,die_area_um2,255159
 cls_top,excepted_endpoints,628
 cls_top,exceptions,7
-cls_top,hold_slack_ns,-0.000537
+cls_top,hold_slack_ns,-0.000488
 cls_top,max_delays_ns,0.709
 cls_top,period_ns,0.709
 cls_top,power_mw,543.774
-cls_top,setup_slack_ns,-0.046279
+cls_top,setup_slack_ns,-0.044779
 cls_top,synth_cells,89300
 cls_top,timed_endpoints,133138
-cls_top,wire_length_um,2.50877e+06
+cls_top,wire_length_um,2.50873e+06
 cls_top-respin,bench_lane_mlps,832
 cls_top-respin,bench_latency_cycles,16
 cls_top-respin,cell_area_um2,20575.9
