@@ -1,6 +1,42 @@
 Metal-only respin on the routed bases
 =====================================
 
+On the base of ae3f3ea
+----------------------
+
+Revision 1 of the top of ae3f3ea (run record Routed ECO trials on the top of
+cad2c55), whose routed repair routed six nets again and whose final stage
+swapped 1,296 cells to faster flavors against 1,295, built by the same
+metal-only stage without a change; the lane's revision 1 is that of cad2c55.
+The stage touched 70 nets (longest wire 212.1 um) with no router violation
+and no unrouted net, and its worst new path reads +52.3 ps (tap flop of lane
+3) in the layout tool. The base-layer XOR is empty (``make xor-cls_top``,
+329 s), the scan flush passes on 9 chains, and the project's two-step
+equivalence of the top's revision 1 ends EQUIVALENT at both steps, all at
+ae3f3ea.
+
+The top's whole sign-off run at ae3f3ea, alone on 12 cores after the base
+top's, took 87 minutes and ends SIGNOFF OPEN with 30 groups passed and only
+slack open on its listed row. DRC (516 sampled windows), LVS, frozen,
+electrical, IR (1.13%, 7.9 mV at 543 mW), routing, clocks, SDC, faults,
+levels and gatesim pass, and mutants 27 of 30 and 19 of 20 are caught
+(survivors 13, 24, 25 and 105). The taps keep the spares of the base of
+cad2c55 and read the same window:
+
+====== =========== ========== ==========
+Lane   Setup, SS   Hold, SS   Hold, FF
+====== =========== ========== ==========
+0      +96.7 ps    -60.8 ps   -45.1 ps
+1      +96.1 ps    -64.1 ps   -46.7 ps
+2      +84.7 ps    -47.6 ps   -42.2 ps
+3      +58.2 ps    -24.0 ps   -32.4 ps
+====== =========== ========== ==========
+
+Lane 0's ``ready`` input misses hold by 0.1 ps at the fast corner. The
+``ready`` inputs miss setup by up to 51.7 ps, 149 endpoints miss in all
+(-1.328 ns; the base's band responses among them) and the result outputs by
+up to 4.6 ps (17 endpoints).
+
 On the bases of cad2c55
 -----------------------
 

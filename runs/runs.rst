@@ -421,3 +421,13 @@ column.
      - 0 (router); sign-off DRC passes
      - 131,064
      - routed_eco_trials
+   * - cls_top, revision 1
+     - ae3f3ea, metal-only stage unchanged
+     - GDS, whole sign-off at ae3f3ea (SIGNOFF OPEN, slack only)
+     - +52.3 on the new paths (sign-off -51.7, 149 endpoints)
+     - not read (sign-off -1,328)
+     - sign-off -64.1 at the tap flops
+     - not read
+     - 0 (router); sign-off DRC passes
+     - 131,064
+     - respin_eco
