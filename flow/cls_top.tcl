@@ -3,6 +3,12 @@
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set block_views {cls_lane}
 
+# The top is laid out from its base, the RTL without the ring stop's register
+# map decode (eco/ring_decode.patch, reversed), and the decode stage then
+# puts the decode into the routed layout with every other cell held
+set layout_netlist build/cls_top/base/synth.v
+set final_source 10_decode
+
 # Four lanes in a row with 11.7 um channels and 8 um of rows below them, the
 # bank band above a 12 um channel. Lane origins are multiples of 0.432 um, so
 # that both the site grid and the M5 tracks line up with the lane's own.

@@ -3,10 +3,13 @@
 source flow/common.tcl
 source flow/flavor_swap.tcl
 puts "final: $design"
-load_stage_corners 10_eco
+if {![info exists final_source]} {
+    set final_source 10_eco
+}
+load_stage_corners $final_source
 set ::clock_tree_built 1
-if {[file exists $results/10_eco.spef]} {
-    time_on_wires $results/10_eco.spef
+if {[file exists $results/$final_source.spef]} {
+    time_on_wires $results/$final_source.spef
 } else {
     time_on_wires global_routing
 }

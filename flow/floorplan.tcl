@@ -3,10 +3,14 @@
 source flow/common.tcl
 puts "floorplan: $design"
 
-# Read the netlist
+# Read the netlist: the synthesis of the RTL, or of the base that a level
+# lays out and then changes
 read_layouts
 read_libraries
-read_verilog $results/synth.v
+if {![info exists layout_netlist]} {
+    set layout_netlist $results/synth.v
+}
+read_verilog $layout_netlist
 link_design $design
 read_constraints
 check_constraints

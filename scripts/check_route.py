@@ -31,14 +31,15 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--results", help="folder of the level's layout results (default build/LEVEL)")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--slack", default="eco_wns.txt", help="report of the last routed stage's slack (default eco_wns.txt)")
     arguments = parser.parse_args()
     results = Path(arguments.results or f"build/{arguments.level}")
     failures = 0
 
-    # Read the router's counts and the slack after the routed repair
+    # Read the router's counts and the slack after the last routed stage
     try:
         counts = read_figures(results / "route_check.txt", r"^{name} (\d+)$", ["violations", "unrouted"])
-        slacks = read_figures(results / "eco_wns.txt", r"^worst slack {name} (-?[0-9.]+)$", ["max", "min"])
+        slacks = read_figures(results / arguments.slack, r"^worst slack {name} (-?[0-9.]+)$", ["max", "min"])
         pending = read_pending(arguments.pending)
     except (OSError, ValueError) as error:
         print(f"FAIL inputs: {error}")
