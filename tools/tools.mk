@@ -30,6 +30,26 @@ build/%/synth.v: $(TOOLS_RTL) constraints/%.sdc tools/synth.tcl
 
 build/cls_top/synth.v: build/cls_lane/cls_lane_slow.lib
 
+# The top's base, synthesized by the same script in a folder whose rtl is a
+# copy without the ring stop's register map decode
+build/cls_top/base/synth.v: $(TOOLS_RTL) eco/ring_decode.patch constraints/cls_top.sdc tools/synth.tcl build/cls_lane/cls_lane_slow.lib
+	rm -rf $(@D)/synth_run
+	mkdir -p $(@D)/synth_run/build/cls_lane
+	ln -s $(CURDIR)/constraints $(CURDIR)/tools $(@D)/synth_run/
+	cp -r rtl $(@D)/synth_run/rtl
+	patch -R -p1 -d $(@D)/synth_run --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < eco/ring_decode.patch
+	cp build/cls_lane/cls_lane_slow.lib $(@D)/synth_run/build/cls_lane/
+	cd $(@D)/synth_run && $(TOOLS_RUN) gatesyn tools/synth.tcl cls_top $$(realpath ..) $(TOOLS_SYNTH_THREADS) 2>&1 | tee ../synth.log
+
+# The decode's cells for the top's decode stage, at the slow corner, with the
+# cells that synthesis bars
+TOOLS_SS_LIBS = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(TOOLS_LIBS)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*)))
+build/cls_top/decode/decode.v: eco/ring_decode.sv rtl/cls_pkg.sv
+	@mkdir -p $(@D)
+	$(TOOLS_RUN) gatesyn --top cls_ring_decode $(foreach lib,$(TOOLS_SS_LIBS),--lib $(lib)) --threads $(TOOLS_SYNTH_THREADS) --same-polarity \
+	    $(foreach cells,DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*,--dont-use '$(cells)') \
+	    -o $@ rtl/cls_pkg.sv eco/ring_decode.sv 2>&1 | tee $(@D)/synth.log
+
 synth-cls_lane: build/cls_lane/synth.v
 synth-cls_top: build/cls_top/synth.v
 
@@ -73,7 +93,13 @@ build/%/11_final.odb build/%/11_final.gds &: build/%/10_eco.odb flow/final.tcl f
 route-cls_lane: build/cls_lane/11_final.odb
 route-cls_top: build/cls_top/11_final.odb
 
-build/cls_top/1_floorplan.odb: build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib
+build/cls_top/1_floorplan.odb: build/cls_top/base/synth.v flow/floorplan.tcl flow/cls_top.tcl $(TOOLS_FLOW) build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib
+	$(call tools_stage,floorplan,cls_top)
+
+build/cls_top/10_decode.odb: build/cls_top/10_eco.odb build/cls_top/decode/decode.v flow/decode_eco.tcl flow/eco_edits.tcl
+	$(call tools_stage,decode_eco,cls_top)
+
+build/cls_top/11_final.odb: build/cls_top/10_decode.odb
 build/cls_top/7_cts.odb: build/cls_lane/cls_lane_fast.lib build/cls_lane/cls_lane_typical.lib
 
 place-cls_lane: build/cls_lane/6_placed.odb
