@@ -93,7 +93,10 @@ build/%/11_final.odb build/%/11_final.gds &: build/%/10_eco.odb flow/final.tcl f
 route-cls_lane: build/cls_lane/11_final.odb
 route-cls_top: build/cls_top/11_final.odb
 
-build/cls_top/1_floorplan.odb: build/cls_top/base/synth.v flow/floorplan.tcl flow/cls_top.tcl $(TOOLS_FLOW) build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib
+# The RTL's own synthesis comes first too, since sign-off and the equivalence
+# check compare the layout against it
+build/cls_top/1_floorplan.odb: build/cls_top/base/synth.v flow/floorplan.tcl flow/cls_top.tcl $(TOOLS_FLOW) build/cls_lane/cls_lane.lef build/cls_lane/cls_lane_slow.lib \
+    | build/cls_top/synth.v
 	$(call tools_stage,floorplan,cls_top)
 
 build/cls_top/10_decode.odb: build/cls_top/10_eco.odb build/cls_top/decode/decode.v flow/decode_eco.tcl flow/eco_edits.tcl
@@ -130,7 +133,7 @@ TOOLS_EQ_BOXES_cls_top = --blackbox cls_lane --lib build/cls_lane/cls_lane_slow.
 TOOLS_EQ_VIEWS_cls_top = in/cls_lane_slow.lib
 TOOLS_EQ_LIST = $(subst $(TOOLS_SPACE),$(TOOLS_COMMA) ,$(strip $(foreach lib,$(TOOLS_EQ_LIBS) $(TOOLS_EQ_MACROS_$*) $(TOOLS_EQ_VIEWS_$*),'$(lib)')))
 
-equivalence-%: build/%/11_final.odb tools/eqcheck/%.yaml
+equivalence-%: build/%/11_final.odb build/%/synth.v tools/eqcheck/%.yaml
 	rm -rf build/$*/eqcheck
 	mkdir -p build/$*/eqcheck/in
 	$(TOOLS_RUN) gatesyn ref --top $* $(foreach lib,$(TOOLS_EQ_LIBS) $(TOOLS_EQ_MACROS_$*),--lib $(lib)) $(TOOLS_EQ_BOXES_$*) \
