@@ -10,7 +10,7 @@ formats are given in the interface specification. This guide gives what you
 need on top of that to place, supply and time the block in your chip.
 
 The figures below come from the lane of commit cad2c55 and the top of
-commit ae3f3ea unless a table names another run. That layout is not signed off (see the README, section
+commit 9d60404 unless a table names another run. That layout is not signed off (see the README, section
 Status). The figures change whenever the layout is redone, so each table
 names the run that it comes from.
 
@@ -33,30 +33,43 @@ The clock trees clock the block's registers later than the clock pins by
 their insertion delay. The port budgets count from the mean arrival at the
 top's own registers, so this delay is the figure that you match. The
 interface specification gives it for both clocks at every corner (section
-Port timing), measured on the layout that ships, the top of commit ae3f3ea
+Port timing), measured on the layout that ships, the top of commit 9d60404
 on the lane of commit cad2c55. Every figure in this guide comes from that
 layout unless a table names another run.
 
-The arrivals spread as follows, from flat timing of that layout (``make
-flat``), which reads the mean of the late arrivals with the 5% derate, so
-each lies about 5% above the midpoints of the specification. The bank
-memories have typical views only, and at the slow and fast corners they are
-timed from those with twice the derate, so their figures are estimates.
+The table below shows how the arrivals of ``clk`` spread over the block,
+from flat timing of that layout (``make flat``). It reads another quantity
+than the insertion delays, so its figures are not the ones to match. Each
+is the mean of the late arrivals, with the 5% late derate, over a group of
+clock pins, timed with both levels' netlists in place on sign-off's
+extraction of each level, and the top's group holds every edge-triggered
+register of the top, the ring stop's on ``ring_clk`` among them. The
+insertion delays are the midpoints between the early and the late
+arrivals, over the top's ``clk`` registers alone, timed on the top with the
+lanes' timing views and the hand-off session's own extraction. At the top's
+registers the table lies 53.0 ps (11.2%) above the insertion delay at the
+slow corner and 38.8 ps (12.7%) above it at the fast corner; the late
+derate accounts for about 5 of those points, and the rest was not split
+between the other conditions. The bank memories have typical views only,
+and at the slow and fast corners they are timed from those with twice the
+derate, so their figures are estimates.
 
 ======================= ==================== ====================
 Clock pins of ``clk``   Slow corner          Fast corner
 ======================= ==================== ====================
-Top registers           535.8 ps             337.4 ps
-Bank memories           552.5 ps, estimate   347.5 ps, estimate
-Lane clock pins         320.4 ps             213.7 ps
-Lane registers          552.9 ps             359.0 ps
+Top registers           527.2 ps             344.0 ps
+Bank memories           540.0 ps, estimate   352.8 ps, estimate
+Lane clock pins         311.1 ps             217.3 ps
+Lane registers          543.7 ps             362.6 ps
 ======================= ==================== ====================
 
-The lanes' clock pins are reached about 215 ps before the top's registers
-at the slow corner, because each lane's own tree adds that much again. The
-lane's own tree delays its registers behind its clock pin by 249.7 ps at the
-slow corner, 186.5 ps at the typical and 152.3 ps at the fast corner (mean
-arrival, hand-off sessions of the same layout).
+In this table the lanes' clock pins are reached 216.1 ps before the top's
+registers at the slow corner, and the lanes' registers follow their lane's
+clock pin by 232.6 ps, with the pin driven by the top's tree. The lane's
+hand-off sessions time the lane alone, with the constraints' BUFx4 driver
+on its clock pin, and take the midpoint of the early and late arrivals:
+they give the lane's own tree as 249.7 ps at the slow corner, 186.5 ps at
+the typical and 152.3 ps at the fast corner.
 
 At the slow corner the stage reports of the same build give the latest and
 the earliest sink of the pair of sinks that sets the skew
@@ -65,12 +78,12 @@ the earliest sink of the pair of sinks that sets the skew
 ====================== ================================ =================================
 Stage                  ``clk``, latest and earliest     ``ring_clk``, latest and earliest
 ====================== ================================ =================================
-After the clock tree   545.1 ps, a response stage of    118.4 ps at the ring stop's state
-                       lane 2, and 252.0 ps at          register and 75.7 ps at a clock
-                       ``u_lane2/clk``                  gate
-After routed repair    567.3 ps, a link register of     110.7 ps at the ring stop's address
-                       the configuration chain, and     register and 70.8 ps at a clock
-                       263.8 ps at ``u_lane1/clk``      gate
+After the clock tree   556.6 ps, a response stage of    123.6 ps at the ring stop's
+                       lane 2, and 271.2 ps at          ``in_mid`` flag and 75.4 ps at a
+                       ``u_lane2/clk``                  clock gate
+After routed repair    540.0 ps, a response stage of    115.7 ps at the ring stop's state
+                       lane 3, and 236.2 ps at          register and 69.3 ps at a clock
+                       ``u_lane3/clk``                  gate
 ====================== ================================ =================================
 
 Port timing
@@ -165,8 +178,8 @@ explains in section Power and layers.
 ============================= ====== ============== ================================
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
-Lane, from its M6 straps      1%     0.63% (4.4 mV) Lane's whole sign-off, 05c48a3
-Top, from the M7 straps       2%     1.13% (7.9 mV) Top's whole sign-off, 05c48a3
+Lane, from its M6 straps      1%     0.63% (4.4 mV) Lane's whole sign-off, 6770f44
+Top, from the M7 straps       2%     1.13% (7.9 mV) Top's whole sign-off, 9d60404
 ============================= ====== ============== ================================
 
 Pins
@@ -239,8 +252,8 @@ that mode, and the session fails if a written file holds a maximum delay
 that the file does not, such as the setup reserves that the layout keeps
 for the metal-only change. Each corner's session also prints the insertion
 delay of every clock into its log, which is where the table of the interface
-specification comes from. Both revisions of both levels took 331 s of
-sessions on four threads at commit ae3f3ea, on those layouts and their
+specification comes from. Both revisions of both levels took 338 s of
+sessions on four threads at commit dcdf51f, on those layouts and their
 revision 1. Until the respin is built, you run ``make handoff
 HANDOFF_BASE_ONLY=1``, otherwise the target fails on the missing revision.
 

@@ -131,8 +131,9 @@ The clock trees delay the reference edges behind the clock pins by the
 insertion delays below. Each is the mean arrival of the clock at the top's
 own registers, midway between the early and late arrivals with 5% derates
 and with the port drivers of the constraints. Every corner was timed in a
-session of its own on the routed top of commit ae3f3ea with the lanes'
-timing views (``make handoff``), and revision 1 gives the same figures.
+session of its own on the routed top of commit 9d60404 with the lanes'
+timing views (``make handoff``), and revision 1 gives the same figures to
+within 0.1 ps.
 Clock the registers that face these links with the same insertion
 delay, to within your own skew budget, or shift the budgets by the
 difference. The resets are asynchronous and need no timing against either
@@ -141,8 +142,8 @@ clock.
 ============ ================ ================ ================
 Clock        Slow corner      Typical corner   Fast corner
 ============ ================ ================ ================
-``clk``      492.5 ps         374.1 ps         307.4 ps
-``ring_clk`` 100.4 ps         74.6 ps          60.7 ps
+``clk``      474.2 ps         366.0 ps         305.2 ps
+``ring_clk`` 103.5 ps         76.8 ps          62.6 ps
 ============ ================ ================ ================
 
 Latency and rate

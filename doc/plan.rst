@@ -74,17 +74,15 @@ slow corner, and the top's tree balances the lanes' registers with its own.
 =============================== =============== ===============
 Mean late clock arrival         Slow corner     Fast corner
 =============================== =============== ===============
-Top registers                   535.8 ps        337.4 ps
-Lane clock pins                 320.4 ps        213.7 ps
-Lane registers                  552.9 ps        359.0 ps
+Top registers                   527.2 ps        344.0 ps
+Lane clock pins                 311.1 ps        217.3 ps
+Lane registers                  543.7 ps        362.6 ps
 =============================== =============== ===============
 
 The figures come from flat timing (``make flat``) of the routed top of
-commit ae3f3ea and lane of commit cad2c55, which reads the late arrivals
-with the 5% derate
-(527, 311 and 544 ps at the slow corner on the top of 940c945, 585, 328
-and 592 ps on 8303480 with the lane of 539f176, 507, 294 and 518 ps on
-dc2f15d). The insertion delays that the port budgets count from, midway
+commit 9d60404 and lane of commit cad2c55, which reads the mean of the late
+arrivals with the 5% derate over each group, the top's registers on
+``ring_clk`` among the top's. The insertion delays that the port budgets count from, midway
 between the early and late arrivals, are given in the interface
 specification, section Port timing. The lanes' registers set this depth: the tree builder
 reaches the lanes' clock pins through 8 levels of buffers, at about 300 ps
