@@ -431,3 +431,23 @@ column.
      - 0 (router); sign-off DRC passes
      - 131,064
      - respin_eco
+   * - cls_top, probe
+     - 9d60404 without the decode stage (the base of 940c945 finished alone); not kept
+     - GDS, sign-off's slack group alone
+     - -59.22 (sign-off -37.8, 5 endpoints; result outputs -6.1, 35 endpoints)
+     - -21,932 (sign-off -153)
+     - +5.4 (sign-off -2.4)
+     - not read
+     - 0 (router)
+     - 130,365
+     - decode_change
+   * - cls_top
+     - 9d60404 (the base of 940c945, then the decode stage; RTL of cad2c55, its lane)
+     - GDS, whole sign-off at 9d60404 (SIGNOFF OPEN, slack only)
+     - -59.22 (sign-off -40.1, 5 endpoints; result outputs -3.8, 11 endpoints)
+     - -21,932 (sign-off -115)
+     - +5.4 (sign-off -3.2)
+     - 0 edges short of tracks in global routing; 6% of the die over 115%
+     - 0 (router); sign-off DRC passes
+     - 130,391
+     - decode_change

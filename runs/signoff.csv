@@ -29,19 +29,19 @@ cls_lane-respin,timed_endpoints,67824
 cls_lane-respin,wire_length_um,579636
 cls_top,bench_lane_mlps,741
 cls_top,bench_latency_cycles,16
-cls_top,cell_area_um2,20575.9
+cls_top,cell_area_um2,20817.3
 cls_top,core_area_um2,252671
 cls_top,die_area_um2,255159
 cls_top,excepted_endpoints,628
 cls_top,exceptions,7
-cls_top,hold_slack_ns,-0.000488
+cls_top,hold_slack_ns,-0.003175
 cls_top,max_delays_ns,0.709
 cls_top,period_ns,0.709
-cls_top,power_mw,543.774
-cls_top,setup_slack_ns,-0.044779
+cls_top,power_mw,545.311
+cls_top,setup_slack_ns,-0.040147
 cls_top,synth_cells,89300
-cls_top,timed_endpoints,133138
-cls_top,wire_length_um,2.50873e+06
+cls_top,timed_endpoints,133144
+cls_top,wire_length_um,2.53258e+06
 cls_top-respin,bench_lane_mlps,832
 cls_top-respin,bench_latency_cycles,16
 cls_top-respin,cell_area_um2,20575.9

@@ -1,0 +1,146 @@
+Register map decode as a change to the routed top
+=================================================
+
+The ring stop's register map decode (commit cad2c55) is a few cells on
+``ring_clk`` at the west edge of the top. The top was nevertheless placed
+and routed again from the start for it, and that layout (the top of
+ae3f3ea) missed setup on paths that the layout before the decode (the top
+of 940c945) had met, and read the result link and revision 1's tap flops
+worse than the figures listed for 940c945. This record covers the change
+of method: the top is now laid out from its base, the RTL without the
+decode, and a routed stage puts the decode in. Every figure names the run
+that made it. Slack is at the slow corner with 5% derates and 20 ps of
+uncertainty, hold at the fast corner, unless a row says otherwise.
+
+The regression
+--------------
+
+Whole sign-off runs of the top (``signoff run signoff/cls_top.toml -j 12
+--record``), as recorded in ``runs/signoff.csv`` and in the run records
+Routed edits (940c945) and Routed ECO trials (ae3f3ea):
+
+========================================== ==================== ====================
+Figure                                     Top of 940c945       Top of ae3f3ea
+========================================== ==================== ====================
+Setup, ``res<L>_ready`` into the lanes     -37.8 ps, 5 ends     -44.8 ps, 4 ends
+Setup, band responses                      met                  -31.0 ps, 143 ends
+Setup, lane 1's response inputs            met                  -2.1 ps, 2 ends
+Setup endpoints missing, in all            5, -0.091 ns         149, -1.311 ns
+Result outputs                             -6.1 ps, 35 ends     -4.4 ps, 16 ends
+Hold, fast corner                          -2.4 ps              -0.5 ps
+Revision 1, ``res<L>_ready`` setup         -46.7 ps             -51.7 ps
+Revision 1, hold at the tap flops          -55.4 ps slow,       -64.1 ps slow,
+                                           -41.5 ps fast        -46.7 ps fast
+========================================== ==================== ====================
+
+The two layouts share every input but the ring stop's RTL. Global placement
+of the new netlist drew a new placement, in which the longest band
+response hops ran about 600 um through single- and double-strength
+repeaters in the crowded strip between the lanes and the band. The flow's
+own timing read them at -55.8 ps, next to the result outputs (-57.9 ps),
+which the top cannot mend, and the routed repair counted both among the
+ends out of reach (run record Routed ECO trials on the top of cad2c55).
+
+The method
+----------
+
+- ``eco/ring_decode.patch`` is the decode's change to the ring stop. The
+  top's base is synthesized (``build/cls_top/base/synth.v``) from a copy of
+  ``rtl/`` with that patch reversed; the netlist came out byte for byte
+  that of 940c945 (MD5 b3c10d60b7bde3dfe6d1ba8024e655c0 in both).
+  ``build/cls_top/synth.v`` stays the synthesis of the RTL, which sign-off
+  and the equivalence check compare the layout against.
+- The layout stages run unchanged on the base, up to the routed repair
+  (``10_eco``). Its figures in the flow's own timing equal those recorded
+  for 940c945: -59.22 ps setup on ``res2_class[63]`` and +5.41 ps hold. The
+  repair's last step, which routes again the nets with a load over the
+  slew limit, found none.
+- ``flow/decode_eco.tcl`` (``10_decode``) finds the one gate whose inputs
+  are exactly the region field's four address registers (through buffers)
+  and checks its Liberty function against "region at 4 or below" for all
+  16 values. On the base that is ``_100429_``, an AO32x1 with Y =
+  ((A1*A2)*A3)+(B1*B2) on the registers' inverted outputs. The stage takes
+  the gate out, puts in the 27 cells that synthesis maps
+  ``eco/ring_decode.sv`` to, gives them the gate's loads, legalizes them
+  with every other cell held (largest move 1.4 um, 20 um in all) and routes
+  the 26 nets that it touched again, with no router violation. The
+  decode's paths keep 2919 ps of setup slack and 104.6 ps of hold slack on
+  ``ring_clk``.
+- The final stage starts from ``10_decode``. Its flavor swaps are those of
+  the base: 110 cells in eight rounds in both.
+
+Checks of the change:
+
+- ``make equivalence-cls_top`` on the new layout: EQUIVALENT (exit 0), the
+  routed netlist against the RTL of the ring stop with the decode.
+- Sign-off's ``equiv`` and ``rtl`` groups pass in the whole run below.
+- A bad input: the stage run on the routed repair of the top of ae3f3ea,
+  which holds the decode already, stops with "decode: 0 gates read exactly
+  the region field, not one" (exit 1).
+- Against the base alone, finished by the same final stage without the
+  decode stage, the final layout differs in the 27 new cells, the one gate
+  taken out and the 26 touched nets; every other cell stands where it
+  stood and every other net keeps its wires (the DEF files compared
+  component by component and net by net).
+
+Sign-off of the new layout
+--------------------------
+
+The whole run of the top (64 minutes on 12 cores, on the layout of the
+commits 9c96f5f and 9d60404) ended::
+
+    SIGNOFF OPEN cls_top (not signed off): 29 passed; open: slack;
+    not applicable: frozen, antenna, rebuilt, record
+
+DRC (516 windows), LVS, electrical, IR (1.13%, 7.9 mV at 545.3 mW), clocks,
+SDC, exceptions, equivalence, gatesim, faults, coverage (98.9% of lines and
+97.3% of branches) and mutants (26 of 30 and 19 of 20; survivors 20, 24,
+25 and 34, control 105, as before) passed.
+
+A run of the slack group alone on the base without the decode stage
+(``--only slack``, 17 minutes) gives the third column.
+
+========================================== ============== ============== ==============
+Figure                                     940c945,       Base alone,    New layout
+                                           listed         same sign-off
+========================================== ============== ============== ==============
+Setup, ``res<L>_ready`` into the lanes     -37.8 ps       -37.8 ps       -40.1 ps
+Setup endpoints missing, in all            5, -0.091 ns   5, -0.091 ns   5, -0.101 ns
+Band responses, lanes' response inputs     met            met            met
+Result outputs                             -6.1 ps, 35    -6.1 ps, 35    -3.8 ps, 11
+Hold, fast corner, ``res3_ready``          -2.4 ps        -2.4 ps        -3.2 ps
+========================================== ============== ============== ==============
+
+The band responses and lane 1's response inputs meet again. The link
+itself is unchanged: its cells, places and wires are those of the base.
+Its figures moved because sign-off counts the link's budgets from the
+clock pin of one register, the one nearest the mean clock arrival of the
+top's registers, chosen again in every run. On the base alone that was
+``u_status.cfg_out_data[57]`` at 529.9 ps (late arrival at the slow
+corner); on the new layout it is ``g_bank[7].u_bank.u_config.cfg_out_data[54]``
+at 532.2 ps. No clock net's wires changed; the 26 rerouted nets beside the ring
+stop are the only change that can reach the clock arrivals, through their
+coupling in the extraction, and the move was not traced further.
+The 2.3 ps later reference costs the ``ready`` inputs 2.3 ps of setup and
+gives the outputs as much; at the fast corner the reference moved the same
+way and hold on ``res3_ready`` lost 0.8 ps. Per lane at the new layout:
+
+============== ============ ============ ============
+Port           Setup, slow  Hold, fast   Hold buffers
+============== ============ ============ ============
+``res0_ready`` -29.0 ps     +8.1 ps      1
+``res1_ready`` -22.6 ps     +4.7 ps      1
+``res2_ready`` -40.1 ps     +10.3 ps     2
+``res3_ready`` -8.9 ps      -3.2 ps      0
+============== ============ ============ ============
+
+A routed edit of the hold buffers on these ports was weighed and not made.
+Taking one of ``res2_ready``'s two buffers out would gain about 18 ps of
+setup for about 9 ps of its 10.3 ps of hold, but revision 1's tap flop of
+lane 2 takes ``ready`` from the net between the two buffers, so its hold,
+which misses by tens of picoseconds, would lose that buffer's delay too.
+A buffer on ``res3_ready`` would mend its hold (about 9 ps at the fast
+corner for 18 ps of setup at the slow one, against 8.9 ps in hand) and
+leave its tap's point as it is; it moves no figure of the listed miss
+but hold, and every edit near the ports can move the reference register
+again by a few picoseconds either way.
