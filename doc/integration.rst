@@ -278,8 +278,8 @@ candidate, waits for its result and reads STATUS again. Bit 1 then reads 1
 on revision 1 and 0 on revision 0.
 
 Revision 1 of the top is not signed off. Besides the misses that it shares
-with revision 0, its sign-off run on the top of ae3f3ea finds hold misses of
-up to 64.1 ps at the slow corner and 46.7 ps at the fast corner on the four
+with revision 0, its sign-off run on the top of 9d60404 finds hold misses of
+up to 54.5 ps at the slow corner and 42.5 ps at the fast corner on the four
 flops that sample each result link's transfer for DOUBLE_MISS, which take
 ``res<L>_ready`` from the ports (README, section Status). Until that is closed, those flops may take
 ``res<L>_ready`` of the following cycle, so DOUBLE_MISS can be set or left

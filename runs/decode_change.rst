@@ -144,3 +144,35 @@ corner for 18 ps of setup at the slow one, against 8.9 ps in hand) and
 leave its tap's point as it is; it moves no figure of the listed miss
 but hold, and every edit near the ports can move the reference register
 again by a few picoseconds either way.
+
+Revision 1 and the lane
+-----------------------
+
+Revision 1 was built again on the new base by the unchanged metal-only
+stage (run record Metal-only respin on the routed bases, On the base of
+9d60404). Against the figures listed for 940c945:
+
+=========================================== ============== ============== ==============
+Revision 1 figure                           940c945,       Base alone,    New layout
+                                            listed         same sign-off
+=========================================== ============== ============== ==============
+Setup, ``res<L>_ready`` into the lanes      -46.7 ps       -46.7 ps       -45.8 ps
+Result outputs                              not listed     -4.7 ps, 5     -5.7 ps, 12
+Hold at the tap flops, slow corner          -55.4 ps       -55.4 ps       -54.5 ps
+Hold at the tap flops, fast corner          -41.5 ps       -41.5 ps       -42.5 ps
+=========================================== ============== ============== ==============
+
+The base alone, finished without the decode stage and given revision 1 by
+the same stage, reproduces the listed figures to the tenth of a
+picosecond; on the new layout the same cells and wires read up to 1 ps
+apart either way, since sign-off picks the reference registers for the
+ports' budgets anew. The fast-corner hold at lane 1's tap is 1.0 ps worse
+than listed, the ``ready`` setup and the slow-corner tap hold 0.9 ps
+better.
+
+The lane's layout is unchanged (its floorplan and final stages, run again
+after their edits, gave byte-identical databases, DEF, netlists,
+extraction and GDS). Its whole runs were made again: SIGNOFF
+PASS with 28 groups at revision 0 (29 minutes on 10 cores, setup +3.7 ps,
+hold +6.8 ps, IR 0.63%) and with 29 groups at revision 1 (49 minutes on 6
+cores beside other runs, setup +4.0 ps, hold +4.2 ps, 832 M/s).

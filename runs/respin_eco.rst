@@ -1,6 +1,46 @@
 Metal-only respin on the routed bases
 =====================================
 
+On the base of 9d60404
+----------------------
+
+Revision 1 of the top of 9d60404, the base of 940c945 with the decode stage
+(run record Register map decode as a change to the routed top), built by
+the same metal-only stage without a change; the lane's revision 1 is that
+of cad2c55. The stage touched 72 nets (longest wire 203.5 um) with no
+router violation and no unrouted net, and its worst new path reads
++51.0 ps (tap flop of lane 2) in the layout tool. The base-layer XOR is
+empty (``make xor-cls_top``, 314 s), the scan flush passes on 9 chains, and
+the project's two-step equivalence of the top's revision 1 ends EQUIVALENT
+at both steps, all with the files of 9d60404.
+
+The top's whole sign-off run, on 8 cores beside a clean-checkout ``make
+ci`` for its last 30 minutes, took 75 minutes and ends SIGNOFF OPEN with 30
+groups passed and only slack open on its listed row. DRC (516 sampled
+windows), LVS, frozen, electrical, IR (1.13%, 7.9 mV at 544.7 mW), routing,
+clocks, SDC, faults, levels and gatesim pass, and mutants 27 of 30 and 19
+of 20 are caught (survivors 13, 24, 25 and 105). A first run, started beside
+the lane's revision 1 run and a ``make ci``, was stopped by the machine's
+memory limit after its crossings group and was made again. The taps read:
+
+====== =========== ========== ==========
+Lane   Setup, SS   Hold, SS   Hold, FF
+====== =========== ========== ==========
+0      +65.9 ps    -28.8 ps   -25.6 ps
+1      +88.3 ps    -54.5 ps   -42.5 ps
+2      +58.2 ps    -23.2 ps   -23.9 ps
+3      +79.4 ps    -43.8 ps   -40.6 ps
+====== =========== ========== ==========
+
+The ``ready`` inputs miss setup by up to 45.8 ps (4 endpoints, -0.123 ns),
+the result outputs by up to 5.7 ps (12 endpoints) and lane 3's ``ready``
+input misses hold by 1.6 ps at the fast corner. The slack group alone
+(``--only slack``) on revision 1 of the base without the decode stage,
+built by the same metal-only stage, reads -46.7 ps on ``ready``, -4.7 ps on
+the outputs, and -55.4 and -41.5 ps at the taps, the figures of 940c945:
+as at revision 0, the link's and the taps' cells and wires are the same,
+and sign-off's reference registers for the ports' budgets differ.
+
 On the base of ae3f3ea
 ----------------------
 

@@ -451,3 +451,23 @@ column.
      - 0 (router); sign-off DRC passes
      - 130,391
      - decode_change
+   * - cls_top, revision 1, probe
+     - 9d60404 without the decode stage, metal-only stage unchanged; not kept
+     - GDS, sign-off's slack group alone
+     - +49.6 on the new paths (sign-off -46.7, 4 endpoints)
+     - not read
+     - sign-off -55.4 at the tap flops
+     - not read
+     - 0 (router)
+     - 130,365
+     - respin_eco
+   * - cls_top, revision 1
+     - 9d60404, metal-only stage unchanged
+     - GDS, whole sign-off at 9d60404 (SIGNOFF OPEN, slack only)
+     - +51.0 on the new paths (sign-off -45.8, 4 endpoints)
+     - not read (sign-off -123)
+     - sign-off -54.5 at the tap flops
+     - not read
+     - 0 (router); sign-off DRC passes
+     - 130,391
+     - respin_eco

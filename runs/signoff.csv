@@ -44,16 +44,16 @@ cls_top,timed_endpoints,133144
 cls_top,wire_length_um,2.53258e+06
 cls_top-respin,bench_lane_mlps,832
 cls_top-respin,bench_latency_cycles,16
-cls_top-respin,cell_area_um2,20575.9
+cls_top-respin,cell_area_um2,20817.3
 cls_top-respin,core_area_um2,252671
 cls_top-respin,die_area_um2,255159
 cls_top-respin,excepted_endpoints,628
 cls_top-respin,exceptions,7
-cls_top-respin,hold_slack_ns,-0.064118
+cls_top-respin,hold_slack_ns,-0.054487
 cls_top-respin,max_delays_ns,0.709
 cls_top-respin,period_ns,0.709
-cls_top-respin,power_mw,543.168
-cls_top-respin,setup_slack_ns,-0.0517
+cls_top-respin,power_mw,544.668
+cls_top-respin,setup_slack_ns,-0.045756
 cls_top-respin,synth_cells,89563
-cls_top-respin,timed_endpoints,133148
-cls_top-respin,wire_length_um,2.51002e+06
+cls_top-respin,timed_endpoints,133154
+cls_top-respin,wire_length_um,2.53398e+06
