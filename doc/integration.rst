@@ -37,7 +37,7 @@ Port timing), measured on the layout that ships, the top of commit 9d60404
 on the lane of commit cad2c55. Every figure in this guide comes from that
 layout unless a table names another run.
 
-The table below shows how the arrivals of ``clk`` spread over the block,
+The table below shows how the clock arrivals spread over the block,
 from flat timing of that layout (``make flat``). It reads another quantity
 than the insertion delays, so its figures are not the ones to match. Each
 is the mean of the late arrivals, with the 5% late derate, over a group of
@@ -55,7 +55,7 @@ and at the slow and fast corners they are timed from those with twice the
 derate, so their figures are estimates.
 
 ======================= ==================== ====================
-Clock pins of ``clk``   Slow corner          Fast corner
+Clock pins              Slow corner          Fast corner
 ======================= ==================== ====================
 Top registers           527.2 ps             344.0 ps
 Bank memories           540.0 ps, estimate   352.8 ps, estimate
