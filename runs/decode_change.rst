@@ -176,3 +176,40 @@ extraction and GDS). Its whole runs were made again: SIGNOFF
 PASS with 28 groups at revision 0 (29 minutes on 10 cores, setup +3.7 ps,
 hold +6.8 ps, IR 0.63%) and with 29 groups at revision 1 (49 minutes on 6
 cores beside other runs, setup +4.0 ps, hold +4.2 ps, 832 M/s).
+
+Trial of the ready ports
+------------------------
+
+A routed edit of the ready ports, tried on a copy of the final layout and
+judged by sign-off's slack group alone (``--only slack``), not in the flow:
+``eco/trials/ready_ports.tcl`` takes the second hold buffer off
+``res2_ready`` and puts one SLVT BUFx2 before lane 3's ``res_ready`` pin,
+then legalizes, reroutes (no router violation after one more round) and
+fills. Run again from the committed script, it wrote the same DEF, byte for
+byte. For revision 1, ``eco/trials/tap_at_pin.patch`` has the metal-only
+stage take each tap's ``ready`` at the lane's pin, after the hold buffers,
+instead of ahead of the last one; the stage then touched 72 nets (longest
+203.5 um) with no router violation, and its tap paths read +45.7 to
++60.3 ps in the layout tool.
+
+=========================================== ============== ============== ==============
+Figure                                      940c945,       New layout     Trial
+                                            listed
+=========================================== ============== ============== ==============
+Setup, ``res<L>_ready`` into the lanes      -37.8 ps       -40.1 ps       -29.0 ps
+Result outputs                              -6.1 ps        -3.8 ps        -3.8 ps
+Hold, fast corner                           -2.4 ps        -3.2 ps        +1.9 ps
+Revision 1, ``res<L>_ready`` setup          -46.7 ps       -45.8 ps       -32.7 ps
+Revision 1, result outputs                  not listed     -5.7 ps        -5.7 ps
+Revision 1, tap flops' hold, slow corner    -55.4 ps       -54.5 ps       -37.0 ps
+Revision 1, tap flops' hold, fast corner    -41.5 ps       -42.5 ps       -32.7 ps
+=========================================== ============== ============== ==============
+
+Per port in the trial, setup at the slow corner reads -29.0, -22.6, -23.9
+and -24.2 ps on lanes 0 to 3, and hold at the fast corner +8.1, +4.7, +1.9
+and +5.1 ps; revision 1's taps keep +45.0 to +69.7 ps of setup and miss
+hold at the fast corner by 12.9, 32.7, 23.1 and 31.8 ps. The reference
+registers of the ports' budgets did not move against the new layout. The
+edit is not in the flow: it needs a stage of its own after the decode
+stage, the same change in the metal-only stage, and whole sign-off runs of
+the top at both revisions.

@@ -471,3 +471,23 @@ column.
      - 0 (router); sign-off DRC passes
      - 130,391
      - respin_eco
+   * - cls_top, trial
+     - 9d60404, ready ports edited on a copy of the final layout (eco/trials/ready_ports.tcl); not in the flow
+     - DEF, sign-off's slack group alone
+     - sign-off -29.0, 5 endpoints; result outputs -3.8, 11 endpoints
+     - not read (sign-off -114)
+     - sign-off +1.9
+     - not read
+     - 0 (router)
+     - 130,391
+     - decode_change
+   * - cls_top, revision 1, trial
+     - the trial above, taps at the lanes' pins (eco/trials/tap_at_pin.patch); not in the flow
+     - GDS, sign-off's slack group alone
+     - +45.7 on the new paths (sign-off -32.7, 4 endpoints)
+     - not read
+     - sign-off -37.0 at the tap flops
+     - not read
+     - 0 (router)
+     - 130,391
+     - decode_change
