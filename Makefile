@@ -62,8 +62,8 @@ targets-cls_lane: build/cls_lane/11_final.odb
 targets-cls_top: build/cls_top/11_final.odb
 
 # Routed layout against the router's counts and the slack that pending lists.
-# The top's last routed stage is the decode stage.
-ROUTE_SLACK_cls_top := decode_wns.txt
+# The top's last routed stage is the ports stage.
+ROUTE_SLACK_cls_top := ports_wns.txt
 check-route-%: build/%/11_final.odb
 	python3 scripts/check_route.py --level $* $(if $(ROUTE_SLACK_$*),--slack $(ROUTE_SLACK_$*))
 

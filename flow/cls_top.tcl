@@ -7,7 +7,14 @@ set block_views {cls_lane}
 # map decode (eco/ring_decode.patch, reversed), and the decode stage then
 # puts the decode into the routed layout with every other cell held
 set layout_netlist build/cls_top/base/synth.v
-set final_source 10_decode
+
+# The ports stage then sets the hold buffers of two ready inputs to what
+# sign-off's timing of the port budgets asks: res2_ready, with two, read
+# -40.1 ps of setup and +10.3 ps of hold at the fast corner, and res3_ready,
+# with none, -8.9 ps and -3.2 ps. Each entry is the number of hold buffers
+# found and the number to leave.
+set ready_hold_buffers {res2_ready {2 1} res3_ready {0 1}}
+set final_source 10_ports
 
 # Four lanes in a row with 11.7 um channels and 8 um of rows below them, the
 # bank band above a 12 um channel. Lane origins are multiples of 0.432 um, so
