@@ -102,7 +102,10 @@ build/cls_top/1_floorplan.odb: build/cls_top/base/synth.v flow/floorplan.tcl flo
 build/cls_top/10_decode.odb: build/cls_top/10_eco.odb build/cls_top/decode/decode.v flow/decode_eco.tcl flow/eco_edits.tcl
 	$(call tools_stage,decode_eco,cls_top)
 
-build/cls_top/11_final.odb: build/cls_top/10_decode.odb
+build/cls_top/10_ports.odb: build/cls_top/10_decode.odb flow/ready_ports.tcl flow/eco_edits.tcl flow/cls_top.tcl
+	$(call tools_stage,ready_ports,cls_top)
+
+build/cls_top/11_final.odb: build/cls_top/10_ports.odb
 build/cls_top/7_cts.odb: build/cls_lane/cls_lane_fast.lib build/cls_lane/cls_lane_typical.lib
 
 place-cls_lane: build/cls_lane/6_placed.odb
