@@ -207,12 +207,14 @@ global_route -start_incremental
 # Tap each lane's result link beside its pins. A miss is a transfer without
 # a hit, so the tap flop takes valid & ready & ~hit and holds its complement
 # on QN. The ready input comes from outside late in the cycle, so it passes
-# an inverter and a NOR2 only, and valid and hit are combined ahead of it.
-# The NOR2 that inverts hit keeps its B on the cluster's tie-low net, so
-# that the lane's output, which misses on the base, gains one pin only.
-# Where a hold buffer leads to the input buffer of ready, ready is taken
-# between the two, which saves 40 ps. Straight from the port, lane 1's tap
-# missed hold by 14.5 ps at the fast corner.
+# an inverter and a NOR2 only, and it is taken at the lane's pin, after the
+# input's hold buffers, whose delay the tap flops need for hold at the fast
+# corner. Valid and hit settle hundreds of picoseconds earlier and are
+# combined ahead of it, by gates beside their own pins: the lane's outputs
+# reach the result ports with little to spare, and gates beside the ready
+# pin, 30 um from the other two, hung about 5 fF of wire on each and cost
+# res_hit 12 to 15 ps at its port. The NOR2 that inverts hit keeps its B on
+# the cluster's tie-low net, so that hit gains one pin only.
 set taps {}
 foreach entry $lanes {
     lassign $entry x lane inst
@@ -224,17 +226,11 @@ foreach entry $lanes {
         lset point 0 [expr {[lindex $point 0] + [lindex [center $iterm] 0] / 3}]
         lset point 1 [expr {[lindex $point 1] + [lindex [center $iterm] 1] / 3}]
     }
-    set hit_low [gate NOR2x1 $point respin_hit_low_$lane A [dict get $nets res_hit]]
-    set offered_low [gate NAND2x1 $point respin_offered_low_$lane A [dict get $nets res_valid] B $hit_low]
+    set hit_point [center [$inst findITerm res_hit]]
+    set valid_point [center [$inst findITerm res_valid]]
+    set hit_low [gate NOR2x1 $hit_point respin_hit_low_$lane A [dict get $nets res_hit]]
+    set offered_low [gate NAND2x1 $valid_point respin_offered_low_$lane A [dict get $nets res_valid] B $hit_low]
     set ready [dict get $nets res_ready]
-    foreach iterm [$ready getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set buffered [[[$iterm getInst] findITerm A] getNet]
-            if {[llength [$buffered getBTerms]] == 0} {
-                set ready $buffered
-            }
-        }
-    }
     set ready_low [gate INVx2 $point respin_ready_low_$lane A $ready]
     set miss [gate NOR2x1 $point respin_miss_$lane A $offered_low B $ready_low]
     set tap [need SDFHx1 $point]
