@@ -44,8 +44,8 @@ Findings on the first plan
        clock tree and on a scan chain.
      - Trial of the change on the routed base database (run record Respin
        trial on the routed base), and revision 1's sign-off run of the top,
-       where the taps keep setup but miss hold by up to 54.5 ps on the top
-       of 9d60404 (listed in the pending list under the top's slack)
+       where the taps keep setup but miss hold by up to 34.1 ps on the top
+       of fdd894e (listed in the pending list under the top's slack)
    * - A rule valid in both candidates while it is moved is counted twice.
      - Minor
      - The interface specification states the outcome (both banks count,

@@ -10,7 +10,7 @@ formats are given in the interface specification. This guide gives what you
 need on top of that to place, supply and time the block in your chip.
 
 The figures below come from the lane of commit cad2c55 and the top of
-commit 9d60404 unless a table names another run. That layout is not signed off (see the README, section
+commit fdd894e unless a table names another run. That layout is not signed off (see the README, section
 Status). The figures change whenever the layout is redone, so each table
 names the run that it comes from.
 
@@ -33,7 +33,7 @@ The clock trees clock the block's registers later than the clock pins by
 their insertion delay. The port budgets count from the mean arrival at the
 top's own registers, so this delay is the figure that you match. The
 interface specification gives it for both clocks at every corner (section
-Port timing), measured on the layout that ships, the top of commit 9d60404
+Port timing), measured on the layout that ships, the top of commit fdd894e
 on the lane of commit cad2c55. Every figure in this guide comes from that
 layout unless a table names another run.
 
@@ -179,7 +179,7 @@ explains in section Power and layers.
 Part                          Limit  Measured       Run
 ============================= ====== ============== ================================
 Lane, from its M6 straps      1%     0.63% (4.4 mV) Lane's whole sign-off, 6770f44
-Top, from the M7 straps       2%     1.13% (7.9 mV) Top's whole sign-off, 9d60404
+Top, from the M7 straps       2%     1.13% (7.9 mV) Top's whole sign-off, fdd894e
 ============================= ====== ============== ================================
 
 Pins
@@ -278,9 +278,9 @@ candidate, waits for its result and reads STATUS again. Bit 1 then reads 1
 on revision 1 and 0 on revision 0.
 
 Revision 1 of the top is not signed off. Besides the misses that it shares
-with revision 0, its sign-off run on the top of 9d60404 finds hold misses of
-up to 54.5 ps at the slow corner and 42.5 ps at the fast corner on the four
+with revision 0, its sign-off run on the top of fdd894e finds hold misses of
+up to 34.1 ps at the slow corner and 32.1 ps at the fast corner on the four
 flops that sample each result link's transfer for DOUBLE_MISS, which take
-``res<L>_ready`` from the ports (README, section Status). Until that is closed, those flops may take
+``res<L>_ready`` at the lanes' pins (README, section Status). Until that is closed, those flops may take
 ``res<L>_ready`` of the following cycle, so DOUBLE_MISS can be set or left
 clear wrongly where ``res<L>_ready`` changes from one cycle to the next.

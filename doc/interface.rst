@@ -131,7 +131,7 @@ The clock trees delay the reference edges behind the clock pins by the
 insertion delays below. Each is the mean arrival of the clock at the top's
 own registers, midway between the early and late arrivals with 5% derates
 and with the port drivers of the constraints. Every corner was timed in a
-session of its own on the routed top of commit 9d60404 with the lanes'
+session of its own on the routed top of commit fdd894e with the lanes'
 timing views (``make handoff``), and revision 1 gives the same figures to
 within 0.1 ps.
 Clock the registers that face these links with the same insertion

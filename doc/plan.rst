@@ -80,7 +80,7 @@ Lane registers                  543.7 ps        362.6 ps
 =============================== =============== ===============
 
 The figures come from flat timing (``make flat``) of the routed top of
-commit 9d60404 and lane of commit cad2c55, which reads the mean of the late
+commit fdd894e and lane of commit cad2c55, which reads the mean of the late
 arrivals with the 5% derate over each group, the top's registers on
 ``ring_clk`` among the top's. The insertion delays that the port budgets count from, midway
 between the early and late arrivals, are given in the interface

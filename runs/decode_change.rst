@@ -157,7 +157,7 @@ Revision 1 figure                           940c945,       Base alone,    New la
                                             listed         same sign-off
 =========================================== ============== ============== ==============
 Setup, ``res<L>_ready`` into the lanes      -46.7 ps       -46.7 ps       -45.8 ps
-Result outputs                              not listed     -4.7 ps, 5     -5.7 ps, 12
+Result outputs                              -4.7 ps, 5     -4.7 ps, 5     -5.7 ps, 12
 Hold at the tap flops, slow corner          -55.4 ps       -55.4 ps       -54.5 ps
 Hold at the tap flops, fast corner          -41.5 ps       -41.5 ps       -42.5 ps
 =========================================== ============== ============== ==============
@@ -166,9 +166,9 @@ The base alone, finished without the decode stage and given revision 1 by
 the same stage, reproduces the listed figures to the tenth of a
 picosecond; on the new layout the same cells and wires read up to 1 ps
 apart either way, since sign-off picks the reference registers for the
-ports' budgets anew. The fast-corner hold at lane 1's tap is 1.0 ps worse
-than listed, the ``ready`` setup and the slow-corner tap hold 0.9 ps
-better.
+ports' budgets anew. The fast-corner hold at lane 1's tap and the result
+outputs are 1.0 ps worse than listed, the ``ready`` setup and the
+slow-corner tap hold 0.9 ps better.
 
 The lane's layout is unchanged (its floorplan and final stages, run again
 after their edits, gave byte-identical databases, DEF, netlists,
@@ -200,7 +200,7 @@ Setup, ``res<L>_ready`` into the lanes      -37.8 ps       -40.1 ps       -29.0 
 Result outputs                              -6.1 ps        -3.8 ps        -3.8 ps
 Hold, fast corner                           -2.4 ps        -3.2 ps        +1.9 ps
 Revision 1, ``res<L>_ready`` setup          -46.7 ps       -45.8 ps       -32.7 ps
-Revision 1, result outputs                  not listed     -5.7 ps        -5.7 ps
+Revision 1, result outputs                  -4.7 ps        -5.7 ps        -5.7 ps
 Revision 1, tap flops' hold, slow corner    -55.4 ps       -54.5 ps       -37.0 ps
 Revision 1, tap flops' hold, fast corner    -41.5 ps       -42.5 ps       -32.7 ps
 =========================================== ============== ============== ==============
@@ -210,6 +210,89 @@ and -24.2 ps on lanes 0 to 3, and hold at the fast corner +8.1, +4.7, +1.9
 and +5.1 ps; revision 1's taps keep +45.0 to +69.7 ps of setup and miss
 hold at the fast corner by 12.9, 32.7, 23.1 and 31.8 ps. The reference
 registers of the ports' budgets did not move against the new layout. The
-edit is not in the flow: it needs a stage of its own after the decode
-stage, the same change in the metal-only stage, and whole sign-off runs of
-the top at both revisions.
+trial left revision 1's result outputs at -5.7 ps, 1.0 ps worse than
+listed; the next section finds the cause and puts the edit into the flow.
+
+The ports stage and revision 1's taps beside their pins
+-------------------------------------------------------
+
+Revision 1's result outputs lost 11 to 14 ps on ``res<L>_hit`` and 4 to
+9 ps on ``res<L>_valid`` against revision 0 (sign-off's slack group on the
+top of 9d60404 and its revision 1). The metal-only stage took the tap's NOR2
+on ``hit`` and NAND2 on ``valid`` from the spares nearest the mean of the
+three result pins, which lies beside the ``ready`` pin, 30 to 34 um from
+``hit`` and ``valid``. The layout tool's extraction of lane 1's ``res_hit``
+net read 0.47 fF of wire on the base and 5.91 fF at revision 1, and the
+path to the port 15.3 ps longer: 10.9 ps in the lane's output arc, which
+the lane's view charges about 1.6 ps a femtofarad, and 4.3 ps in the
+output buffer, from the slower slew.
+
+Two changes, both in the flow (commits 6e7d359, 8669973 and fdd894e):
+
+- ``flow/ready_ports.tcl`` (``10_ports``), a routed stage between the
+  decode and final stages, sets the ready inputs' hold buffers as the
+  level's ``ready_hold_buffers`` gives: it takes the buffer nearest the
+  lane off ``res2_ready`` (two to one) and puts one SLVT BUFx2 ahead of
+  lane 3's ``res_ready`` pin (none to one). It checks each input's chain
+  first and stops where the count differs; run on its own output it stops
+  with "res2_ready has 1 hold buffers, not 2" (exit 1). The touched nets
+  routed with no violation after one more round. The final stage swapped
+  108 cells to faster flavors in eight rounds (110 on 9d60404).
+- The metal-only stage of the top takes ``ready`` at the lanes' pins, after
+  the hold buffers (the trial's patch), and the NOR2 on ``hit`` and the
+  NAND2 on ``valid`` from the spares nearest those pins. In the layout
+  tool's timing the result ports now lose 3.7 to 5.1 ps to the change,
+  where they lost 11.3 to 15.3 ps, and the taps keep +39.2 to +56.0 ps of
+  setup, where they kept +45.7 to +60.3 ps. The stage touched no net with a
+  router violation.
+
+Both whole sign-off runs of the new layout (``signoff run
+signoff/cls_top.toml -j 12 --record``, 67 minutes, and
+``signoff/respin/cls_top.toml``, 62 minutes, one after the other) ended::
+
+    SIGNOFF OPEN cls_top (not signed off): 29 passed; open: slack;
+    not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF OPEN cls_top-respin (not signed off): 30 passed; open: slack;
+    not applicable: antenna, rebuilt, record
+
+with DRC (516 windows), LVS, electrical, IR (1.13%, 7.9 mV at 545.3 mW),
+coverage (98.9% of lines, 97.3% of branches) and mutants (26 of 30 and 19
+of 20; survivors 20, 24, 25 and 34, control 105) passing at revision 0.
+Their slack groups give the same figures as the slack group alone run
+before them on the same layout (``--only slack``, with the same
+references), against the figures listed for 940c945:
+
+=========================================== ============== ============== ==============
+Figure                                      940c945,       Top of         Top of
+                                            listed         9d60404        fdd894e
+=========================================== ============== ============== ==============
+Setup, ``res<L>_ready`` into the lanes      -37.8 ps       -40.1 ps       -29.0 ps
+Result outputs                              -6.1 ps, 35    -3.8 ps, 11    -3.8 ps, 11
+Hold, fast corner                           -2.4 ps        -3.2 ps        met, +3.0 ps
+Revision 1, ``res<L>_ready`` setup          -46.7 ps       -45.8 ps       -35.0 ps
+Revision 1, result outputs                  -4.7 ps, 5     -5.7 ps, 12    -2.6 ps, 8
+Revision 1, tap flops' hold, slow corner    -55.4 ps       -54.5 ps       -34.1 ps
+Revision 1, tap flops' hold, fast corner    -41.5 ps       -42.5 ps       -32.1 ps
+=========================================== ============== ============== ==============
+
+Per lane, 0 to 3, at revision 0: ``ready`` setup -29.0, -22.6, -27.3 and
+-24.2 ps, hold at the fast corner +8.1, +4.7, +3.0 and +5.1 ps, and
+``res<L>_hit`` at the ports +8.2 to +11.1 ps. At revision 1: ``ready``
+setup -32.6, -29.7, -35.0 and -30.6 ps; the taps' hold -2.6, -34.1, -14.1
+and -29.1 ps at the slow corner and -11.5, -31.5, -20.5 and -32.1 ps at the
+fast one, with +39.5 to +65.8 ps of setup; ``res<L>_hit`` +4.3 to +8.4 ps
+and ``res<L>_valid`` +14.3 to +22.5 ps at the ports, where they read -5.7
+to -0.4 ps and +9.4 to +14.3 ps. The fifth setup endpoint at revision 0 is
+lane 0's response input ``rsp_b_ports[7]``, at -0.04 ps as on 940c945; at
+revision 1 it meets by 0.01 ps. The reference registers of the port
+budgets are those of the top of 9d60404 at both revisions.
+
+``make equivalence-cls_top`` ends EQUIVALENT on the new layout, the route
+check passes (-59.22 ps in the flow's own timing, listed), the scan flush
+passes on 9 chains, and the layout targets pass but for the listed spare
+spread, with 130,391 placed cells as before. The hand-off views give the
+same insertion delays as on the top of 9d60404 (clk 474.2, 366.0 and
+305.2 ps; ``ring_clk`` 103.5, 76.8 and 62.6 ps). Flat timing (``make
+flat``) reads -48.1 ps at the slow corner, now on lane 0's ``res0_class[63]``
+output, where it read -50.2 ps on ``res2_ready``, and hold +3.7 ps at the
+fast corner; the mean clock arrivals are unchanged.

@@ -1,6 +1,45 @@
 Metal-only respin on the routed bases
 =====================================
 
+On the base of fdd894e
+----------------------
+
+Revision 1 of the top of fdd894e, the base of 940c945 with the decode and
+ports stages (run record Register map decode as a change to the routed
+top), built by the metal-only stage of fdd894e; the lane's revision 1 is
+that of cad2c55. The stage now takes each tap's ``ready`` at the lane's pin,
+after the input's hold buffers, and the NOR2 on ``hit`` and the NAND2 on
+``valid`` from the free spares nearest those pins. It touched 79 nets
+(longest wire 203.8 um) with no router violation and no unrouted net, and
+its worst new path reads +39.2 ps (tap flop of lane 2) in the layout tool.
+The base-layer XOR is empty (``make xor-cls_top``, 285 s), the scan flush
+passes on 9 chains, and the project's two-step equivalence of the top's
+revision 1 ends EQUIVALENT at both steps, all with the files of fdd894e.
+
+The top's whole sign-off run, alone on 12 cores but for the XOR and the
+scan flush in its first six minutes, took 62 minutes and ends SIGNOFF OPEN with
+30 groups passed and only slack open on its listed row. DRC (516 sampled
+windows), LVS, frozen, electrical, IR (1.13%, 7.9 mV at 544.7 mW), routing, clocks, SDC,
+faults, levels and gatesim pass, and mutants 27 of 30 and 19 of 20 are
+caught (survivors 13, 24, 25 and 105). The taps read:
+
+====== =========== ========== ==========
+Lane   Setup, SS   Hold, SS   Hold, FF
+====== =========== ========== ==========
+0      +39.5 ps    -2.6 ps    -11.5 ps
+1      +65.8 ps    -34.1 ps   -31.5 ps
+2      +47.1 ps    -14.1 ps   -20.5 ps
+3      +62.6 ps    -29.1 ps   -32.1 ps
+====== =========== ========== ==========
+
+The ``ready`` inputs miss setup by up to 35.0 ps (4 endpoints, -0.128 ns)
+and the result outputs by up to 2.6 ps (8 endpoints, none of them ``hit``
+or ``valid``); hold on the lanes' ``ready`` inputs meets (+5.3 ps at
+least). Against the base of 9d60404 the taps gain 20.4 ps of hold at the
+slow corner and 10.4 ps at the fast one where they miss most, and
+``res<L>_hit`` at the ports reads +4.3 to +8.4 ps where it read -5.7 to
+-0.4 ps.
+
 On the base of 9d60404
 ----------------------
 

@@ -472,7 +472,7 @@ column.
      - 130,391
      - respin_eco
    * - cls_top, trial
-     - 9d60404, ready ports edited on a copy of the final layout (eco/trials/ready_ports.tcl); not in the flow
+     - 9d60404, ready ports edited on a copy of the final layout (eco/trials/ready_ports.tcl), outside the flow
      - DEF, sign-off's slack group alone
      - sign-off -29.0, 5 endpoints; result outputs -3.8, 11 endpoints
      - not read (sign-off -114)
@@ -482,7 +482,7 @@ column.
      - 130,391
      - decode_change
    * - cls_top, revision 1, trial
-     - the trial above, taps at the lanes' pins (eco/trials/tap_at_pin.patch); not in the flow
+     - the trial above, taps at the lanes' pins (eco/trials/tap_at_pin.patch), outside the flow
      - GDS, sign-off's slack group alone
      - +45.7 on the new paths (sign-off -32.7, 4 endpoints)
      - not read
@@ -491,3 +491,23 @@ column.
      - 0 (router)
      - 130,391
      - decode_change
+   * - cls_top
+     - fdd894e (the base of 940c945, then the decode and ports stages; RTL of cad2c55, its lane)
+     - GDS, whole sign-off at fdd894e (SIGNOFF OPEN, slack only)
+     - -59.22 (sign-off -29.0, 5 endpoints; result outputs -3.8, 11 endpoints)
+     - -21,927 (sign-off -103)
+     - +3.5 (sign-off +3.0)
+     - 0 edges short of tracks in global routing; 6% of the die over 115%
+     - 0 (router); sign-off DRC passes
+     - 130,391
+     - decode_change
+   * - cls_top, revision 1
+     - fdd894e, taps at the lanes' pins, hit and valid gates beside their pins
+     - GDS, whole sign-off at fdd894e (SIGNOFF OPEN, slack only)
+     - +39.2 on the new paths (sign-off -35.0, 4 endpoints)
+     - not read (sign-off -128)
+     - sign-off -34.1 at the tap flops
+     - not read
+     - 0 (router); sign-off DRC passes
+     - 130,391
+     - respin_eco

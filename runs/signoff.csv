@@ -34,11 +34,11 @@ cls_top,core_area_um2,252671
 cls_top,die_area_um2,255159
 cls_top,excepted_endpoints,628
 cls_top,exceptions,7
-cls_top,hold_slack_ns,-0.003175
+cls_top,hold_slack_ns,0.002974
 cls_top,max_delays_ns,0.709
 cls_top,period_ns,0.709
 cls_top,power_mw,545.311
-cls_top,setup_slack_ns,-0.040147
+cls_top,setup_slack_ns,-0.02898
 cls_top,synth_cells,89300
 cls_top,timed_endpoints,133144
 cls_top,wire_length_um,2.53258e+06
@@ -49,11 +49,11 @@ cls_top-respin,core_area_um2,252671
 cls_top-respin,die_area_um2,255159
 cls_top-respin,excepted_endpoints,628
 cls_top-respin,exceptions,7
-cls_top-respin,hold_slack_ns,-0.054487
+cls_top-respin,hold_slack_ns,-0.034115
 cls_top-respin,max_delays_ns,0.709
 cls_top-respin,period_ns,0.709
-cls_top-respin,power_mw,544.668
-cls_top-respin,setup_slack_ns,-0.045756
+cls_top-respin,power_mw,544.669
+cls_top-respin,setup_slack_ns,-0.035045
 cls_top-respin,synth_cells,89563
 cls_top-respin,timed_endpoints,133154
-cls_top-respin,wire_length_um,2.53398e+06
+cls_top-respin,wire_length_um,2.53413e+06
