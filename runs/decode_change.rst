@@ -287,6 +287,21 @@ lane 0's response input ``rsp_b_ports[7]``, at -0.04 ps as on 940c945; at
 revision 1 it meets by 0.01 ps. The reference registers of the port
 budgets are those of the top of 9d60404 at both revisions.
 
+Endpoint by endpoint against the base alone, whose slack-group runs above
+reproduce every figure of 940c945, no path that met at revision 0 misses
+here. At revision 1, six of the eight result outputs that miss met on the
+base alone: ``res3_ports[31]``, ``res0_class[63]``, ``res3_class[32]``,
+``[36]`` and ``[63]`` and ``res1_class[63]``, by 0.37 to 0.95 ps there,
+and miss here by 0.02 to 0.60 ps. All six miss at revision 0 on both
+layouts. Leaving out ``hit`` and ``valid``, which the change above moves,
+each of the 480 result outputs at revision 1 reads 0.88 to 1.10 ps worse
+here (median 0.97 ps): their cells and wires are those of the base, and
+sign-off counts their budgets from
+``g_bank[13].u_bank.u_response.entry[1][22]`` here and from
+``g_bank[9].u_bank.g_entry[2].u_entry.entry[0][88]`` there. Mending them
+needs about 1 ps more on those outputs in the base layout, and with it both
+whole runs again; that is not made.
+
 ``make equivalence-cls_top`` ends EQUIVALENT on the new layout, the route
 check passes (-59.22 ps in the flow's own timing, listed), the scan flush
 passes on 9 chains, and the layout targets pass but for the listed spare
