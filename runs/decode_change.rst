@@ -300,7 +300,8 @@ sign-off counts their budgets from
 ``g_bank[13].u_bank.u_response.entry[1][22]`` here and from
 ``g_bank[9].u_bank.g_entry[2].u_entry.entry[0][88]`` there. Mending them
 needs about 1 ps more on those outputs in the base layout, and with it both
-whole runs again; that is not made.
+whole runs again; the trial below is the first step, and none is in the
+flow.
 
 ``make equivalence-cls_top`` ends EQUIVALENT on the new layout, the route
 check passes (-59.22 ps in the flow's own timing, listed), the scan flush
@@ -311,3 +312,33 @@ same insertion delays as on the top of 9d60404 (clk 474.2, 366.0 and
 flat``) reads -48.1 ps at the slow corner, now on lane 0's ``res0_class[63]``
 output, where it read -50.2 ps on ``res2_ready``, and hold +3.7 ps at the
 fast corner; the mean clock arrivals are unchanged.
+
+Trial of the result outputs' port buffers
+-----------------------------------------
+
+``eco/trials/output_buffers.patch``, on the files of bad150f, has the ports
+stage also take every result output's port buffer that is an SLVT BUFx2 to
+an SLVT BUFx3 (291 of the 488 result outputs; 86 are BUFx3 already and 111
+larger), which the Liberty view at the slow corner gives about 4 ps less
+for the ports' 4 fF at 0.1 fF more input. In a copy of the build, the stage
+legalized them (largest move 0.1 um) and routed the touched nets with no
+violation, and the final and metal-only stages ran unchanged (108 flavor
+swaps; 79 nets touched at revision 1). Sign-off's slack group alone
+(``--only slack``, same reference registers as the whole runs above):
+
+=========================================== ============== ==============
+Figure                                      Top of         Trial
+                                            fdd894e
+=========================================== ============== ==============
+Result outputs                              -3.8 ps, 11    -1.4 ps, 4
+Revision 1, result outputs                  -2.6 ps, 8     -0.37 ps, 3
+Other figures of the link and taps          as above       unchanged
+=========================================== ============== ==============
+
+Each result output gains 3.3 ps (median) at revision 0. The ends left are
+``res<L>_class[63]`` of lanes 0, 1, 3 (and 2 at revision 0), whose port
+buffers were larger than BUFx2 before the trial (BUFx6f on lanes 0 to 2,
+BUFx3 on lane 3) and whose lane output arc takes 438.6 ps of the path on
+lane 0; at revision 1 they met on the base alone by 0.60, 0.95 and 0.77 ps
+and miss here by 0.37, 0.02 and 0.20 ps, so the trial leaves three of the
+six. It is not in the flow, and no whole run has been made of it.
