@@ -342,3 +342,13 @@ BUFx3 on lane 3) and whose lane output arc takes 438.6 ps of the path on
 lane 0; at revision 1 they met on the base alone by 0.60, 0.95 and 0.77 ps
 and miss here by 0.37, 0.02 and 0.20 ps, so the trial leaves three of the
 six. It is not in the flow, and no whole run has been made of it.
+
+A second trial, ``eco/trials/output_buffers_removed.patch``, takes the port
+buffer off each of the 488 result outputs instead, so that the lanes' pins
+drive the ports. Its stages ran with no router violation (79 nets touched
+at revision 1), and the slack group reads the result outputs met, +14.3 ps
+at revision 0 and +15.3 ps at revision 1 at the worst (``res0_class[63]``),
+with output hold +76.7 ps at the fast corner. But sign-off's electrical
+group, run with it, fails: "488 ports meet logic with no buffer or pad
+between". A buffer on each port stays, so the mend is in the port buffers'
+size and place.
